@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 47,000 cells; this is the ceiling, twice the estimate
+# Planned size: twice the specification's first estimate of 47,000 cells, as a ceiling
 cells = 94000
 
 # Corners: the kit's SS (0.63 V, 100 C), TT and FF, in the flavours used; 5% OCV is the default derate
@@ -91,3 +91,15 @@ max = 4.0
 [[goal]]
 figure = "bench_signal_latency_excess_cycles"
 max = 12
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle at 56% utilization, 272.16 x 136.08 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 37040
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
