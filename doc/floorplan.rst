@@ -148,19 +148,28 @@ exclusive region of the full core height with its own rows, separated from the
 switched rows by a gap of 1.08 um (20 sites) of empty sites, so that the VDD and
 VDD_SW rails and wells stay apart.
 
+Its width is sized at 46% rather than at the 50% limit. Placement puts a buffer
+on every signal port next to its west-edge pin, so these buffers are counted in
+the strip. The ``reg_clk`` tree and hold repair add cells there after
+placement, which the sizing cannot count, and the 4 points left below the limit
+take them. Sized at 50% without the port buffers, the strip of 11.83 um reached
+50.8% after routing.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
    * - ``hts_aon`` cells
-     - 621.5 um2
-   * - With scan growth, 8% repair and end caps
-     - 788.0 um2
-   * - Width at 50% over 133.92 um
-     - 11.77 um (218 sites)
+     - 623.8 um2
+   * - With scan growth, 8% repair, end caps and 264 port buffers
+     - 809.6 um2
+   * - Width at 46% over 133.92 um
+     - 13.18 um (244 sites)
    * - Density after placement
-     - 47.6%
+     - 43.8%
+   * - Density after routing
+     - 46.0%
 
 Repair buffers are given a domain before detailed placement. A new cell that is
 fed from a port or the always-on domain and feeds an always-on cell other than
@@ -220,14 +229,14 @@ gaps of 1.08 um is shared between the three logic channels in the ratio
      - Width
      - Holds
    * - Decoder
-     - 88.2 um
+     - 87.7 um
      - decoder, response path, dispatch with its interrupt registers along the
        strip, tree walker
    * - Hop
-     - 66.3 um
+     - 65.9 um
      - walks, link arbiter and link cache, between the four link banks
    * - Descriptor
-     - 33.5 um
+     - 33.0 um
      - descriptor store
    * - Back-to-back gaps
      - 1.08 um

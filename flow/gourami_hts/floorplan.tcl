@@ -72,8 +72,25 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 # Size the always-on strip
 set endcap_area [expr {2 * ($core_height / $row_height) * [[[ord::get_db] findMaster $tap_master] getWidth] * $row_height / 1.0e6}]
-set aon_placed [expr {($aon_area + $aon_scan_delta) * (1.0 + $repair_allowance) + $endcap_area}]
-set strip_width [expr {int(ceil([um [expr {$aon_placed / ($aon_max_density * [dbu_um $core_height])}]] / double($site_width))) * $site_width}]
+
+# Count the port buffers, which placement puts in the strip next to the west-edge pins
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffer_area [expr {[$port_buffer_master getWidth] * [$port_buffer_master getHeight] / 1.0e6}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer_count 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] == "SIGNAL" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+    incr port_buffer_count
+  }
+}
+set port_buffers_area [expr {$port_buffer_count * $port_buffer_area}]
+set aon_placed [expr {($aon_area + $aon_scan_delta) * (1.0 + $repair_allowance) + $endcap_area + $port_buffers_area}]
+set strip_width [expr {int(ceil([um [expr {$aon_placed / ($aon_plan_density * [dbu_um $core_height])}]] / double($site_width))) * $site_width}]
 set gap_width [expr {int(round([um $aon_gap] / double($site_width))) * $site_width}]
 set strip_x1 [expr {$core_x0 + $strip_width}]
 set switched_x0 [expr {$strip_x1 + $gap_width}]
@@ -221,7 +238,8 @@ foreach {label value} [list \
   "die (um)" "[dbu_um $die_width] x [dbu_um $die_height]" \
   "core (um)" "[dbu_um $core_width] x [dbu_um $core_height]" \
   "always-on cells (um2)" [format %.1f $aon_area] \
-  "always-on with scan and end caps (um2)" [format %.1f $aon_placed] \
+  "port buffers" $port_buffer_count \
+  "always-on with scan, end caps and port buffers (um2)" [format %.1f $aon_placed] \
   "strip width (um)" [dbu_um $strip_width] \
   "strip density" [format %.3f [expr {$aon_placed / ([dbu_um $strip_width] * [dbu_um $core_height])}]] \
   "decoder channel (um)" [format %.2f [dbu_um [expr {$table_x - $switched_x0}]]] \

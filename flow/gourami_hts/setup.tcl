@@ -63,6 +63,8 @@ set die_aspect 2.0
 set die_size {272.16 136.08}
 set core_margin 1.08
 set aon_max_density 0.50
+# The strip is sized below its limit, because the reg_clk tree and hold repair add cells there after placement
+set aon_plan_density 0.46
 set aon_gap 1.08
 set stack_gap 0.96
 set macro_row_halo 2.16
