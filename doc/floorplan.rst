@@ -160,22 +160,29 @@ take them. Sized at 50% without the port buffers, the strip of 11.83 um reached
 
    * - Quantity
      - Value
-   * - ``hts_aon`` cells
-     - 623.8 um2
+   * - ``hts_aon`` cells and the 64 top cells
+     - 628.4 um2
    * - With scan growth, 8% repair, end caps and 264 port buffers
-     - 809.6 um2
+     - 814.7 um2
    * - Width at 46% over 133.92 um
-     - 13.18 um (244 sites)
+     - 13.23 um (245 sites)
    * - Density after placement
-     - 43.8%
+     - 43.9%
    * - Density after routing
-     - 46.0%
+     - 45.7%
 
-Repair buffers are given a domain before detailed placement. A new cell that is
-fed from a port or the always-on domain and feeds an always-on cell other than
-a clamp joins the strip. Every other new cell belongs to the switched region,
-so that a signal from ``u_core`` reaches the always-on domain only through a
-clamp.
+Synthesis leaves 64 inverters at the top, outside both units, which drive
+``core_irq`` from its clamps. The floorplan gives them to the strip, and repair
+buffers are given a domain before each detailed placement, by one rule. A cell
+outside the units that is fed from a port or the always-on domain and feeds a
+port or an always-on input joins the strip, where a clamp's data input (its A
+pin) does not count as an always-on input but its enable (B) does. Every other
+new cell belongs to the switched region, so that a signal from ``u_core``
+reaches the always-on domain only through a clamp, and the clamp enables and
+the output ports are driven from VDD. When the rule counted no clamp input at
+all and left the top cells out, the buffers on three clamp-enable nets (65 of
+the 111 main clamps) and the 32 ``core_irq`` paths after their clamps were put
+on VDD_SW, which would have left them unknown with VDD_SW off.
 
 SRAM columns
 ------------
@@ -481,7 +488,8 @@ below and fails if one is broken. The current placement passes all of them.
      - 17,787 scan flip-flops, 8 chains
    * - ``domain_drivers``
      - always-on inputs driven from the always-on domain or a port, or from
-       the switched domain into a clamp
+       the switched domain into a clamp's data input, and output ports driven
+       from the always-on domain
      - 15,164 inputs, 0 faults
    * - ``power_intent``
      - the clamps named in ``flow/gourami_hts.upf`` exist and lie in the strip

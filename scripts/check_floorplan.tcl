@@ -337,14 +337,26 @@ foreach inst [[block] getInsts] {
     }
     incr aon_inputs
     set driver [driver_of [$iterm getNet]]
-    if {$driver eq "" || [in_aon_group [$driver getInst]] || [is_clamp $inst]} {
+    if {$driver eq "" || [in_aon_group [$driver getInst]] || [is_clamp_data $iterm]} {
       continue
     }
     lappend driver_faults "[$inst getName]/[[$iterm getMTerm] getName]<-[[$driver getInst] getName]"
   }
 }
+
+# Check that every output port is driven from the always-on domain
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  incr aon_inputs
+  set driver [driver_of [$bterm getNet]]
+  if {$driver ne "" && ![in_aon_group [$driver getInst]]} {
+    lappend driver_faults "[$bterm getName]<-[[$driver getInst] getName]"
+  }
+}
 verdict domain_drivers [expr {$aon_inputs > 0 && [llength $driver_faults] == 0}] \
-  "$aon_inputs always-on inputs, [llength $driver_faults] driven from the switched domain outside a clamp [lrange $driver_faults 0 3]"
+  "$aon_inputs always-on inputs and output ports, [llength $driver_faults] driven from the switched domain outside a clamp [lrange $driver_faults 0 3]"
 
 # Check that the power intent names cells that exist in the strip
 set upf [interp create -safe]

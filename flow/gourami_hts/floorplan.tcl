@@ -7,6 +7,9 @@ read_netlist
 read_constraints
 check_constrained
 
+# Give the cells at the top the domain of their neighbours
+set top_aon [aon_candidates [top_cells] in_aon_module_of]
+
 # Measure cell areas
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width [$site getWidth]
@@ -25,7 +28,7 @@ foreach inst [[block] getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  set aon [in_aon_module [$inst getName]]
+  set aon [expr {[in_aon_module [$inst getName]] || [dict exists $top_aon $inst]}]
   if {$aon} {
     set aon_area [expr {$aon_area + $area}]
   }
@@ -114,10 +117,10 @@ set region [odb::dbRegion_create [block] $aon_region_name]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $core_x0 $core_y0 $strip_x1 $core_y1
 set group [odb::dbGroup_create $region $aon_region_name]
-foreach inst [aon_members] {
+foreach inst [concat [aon_members] [dict keys $top_aon]] {
   $group addInst $inst
 }
-stage_log "always-on strip [dbu_um $strip_width] um wide, [llength [aon_members]] cells"
+stage_log "always-on strip [dbu_um $strip_width] um wide, [llength [$group getInsts]] cells, [dict size $top_aon] of them from the top"
 
 # Find the SRAMs by master, banks in name order
 set descriptor [macros_of fakeram_256x64]

@@ -50,6 +50,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 set aon_instance u_aon
 set core_instance u_core
 set aon_region_name aon
+# Each clamp is a library AND2 with the switched signal on A and the enable on B
+set clamp_data_pin A
 set aon_power_net VDD
 set core_power_net VDD_SW
 set ground_net VSS

@@ -139,7 +139,7 @@ proc signal_loads {inst} {
       }
       foreach load [[$iterm getNet] getITerms] {
         if {[$load getInst] ne $inst && [$load isInputSignal]} {
-          lappend loads [$load getInst]
+          lappend loads $load
         }
       }
     }
@@ -166,26 +166,28 @@ proc signal_drivers {inst} {
   return $drivers
 }
 
-# Repair buffers join no group, or the group of the strip they were put in. A new cell belongs to the always-on group
-# when it is fed from a port or the always-on domain and feeds a port or an always-on cell other than a clamp, through
-# other new cells or not, and to the switched domain otherwise.
-proc join_aon_buffers {existing} {
-  set group [lindex [[aon_region] getGroups] 0]
-  set new {}
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $existing [$inst getName]]} {
-      lappend new $inst
-    }
-  }
+# The clamp's data input comes from the switched domain; its enable is an always-on input like any other
+proc is_clamp_data {iterm} {
+  return [expr {[is_clamp [$iterm getInst]] && [[$iterm getMTerm] getName] eq $::clamp_data_pin}]
+}
+
+proc in_aon_module_of {inst} {
+  return [in_aon_module [$inst getName]]
+}
+
+# A cell outside both units belongs to the always-on domain when it is fed from a port or the always-on domain and
+# feeds a port or an always-on input other than a clamp's data input, through other such cells or not. is_aon tells
+# whether a cell of the units is always-on. The cells found are returned as a dict.
+proc aon_candidates {cells is_aon} {
   set fed [dict create]
   set needed [dict create]
   set changed 1
   while {$changed} {
     set changed 0
-    foreach inst $new {
+    foreach inst $cells {
       if {![dict exists $fed $inst]} {
         foreach driver [signal_drivers $inst] {
-          if {$driver eq "port" || [in_aon_group $driver] || [dict exists $fed $driver]} {
+          if {$driver eq "port" || [{*}$is_aon $driver] || [dict exists $fed $driver]} {
             dict set fed $inst 1
             set changed 1
             break
@@ -194,7 +196,13 @@ proc join_aon_buffers {existing} {
       }
       if {![dict exists $needed $inst]} {
         foreach load [signal_loads $inst] {
-          if {$load eq "port" || ([in_aon_group $load] && ![is_clamp $load]) || [dict exists $needed $load]} {
+          if {$load eq "port"} {
+            set aon_load 1
+          } else {
+            set other [$load getInst]
+            set aon_load [expr {([{*}$is_aon $other] && ![is_clamp_data $load]) || [dict exists $needed $other]}]
+          }
+          if {$aon_load} {
             dict set needed $inst 1
             set changed 1
             break
@@ -203,9 +211,41 @@ proc join_aon_buffers {existing} {
       }
     }
   }
+  set aon [dict create]
+  foreach inst $cells {
+    if {[dict exists $fed $inst] && [dict exists $needed $inst]} {
+      dict set aon $inst 1
+    }
+  }
+  return $aon
+}
+
+# Cells that synthesis put at the top, outside both units, such as the inverters ahead of the output ports
+proc top_cells {} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE" && ![in_aon_module $name] && ![in_core_module $name]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Repair buffers join no group, or the group of the strip they were put in. Each new cell is given its domain by the
+# rule of aon_candidates, with the cells already in the strip's group as the always-on domain.
+proc join_aon_buffers {existing} {
+  set group [lindex [[aon_region] getGroups] 0]
+  set new {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $existing [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  set found [aon_candidates $new in_aon_group]
   set joined 0
   foreach inst $new {
-    set aon [expr {[dict exists $fed $inst] && [dict exists $needed $inst]}]
+    set aon [dict exists $found $inst]
     if {$aon && ![in_aon_group $inst]} {
       $group addInst $inst
     } elseif {!$aon && [in_aon_group $inst]} {
