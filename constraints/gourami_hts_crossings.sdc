@@ -23,7 +23,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_core/u_cmd?u_ac
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_core/u_probe_sync?stage1*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_core/u_probe_sync?stage1*] ;# asynchronous clocks
 
-# Reset hold, ORed with sched_rst_n into the switched reset synchronizer.
+# Reset hold, the switched domain's only reset, into its synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_core/u_reset_sync?stage1*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_core/u_reset_sync?stage1*] ;# asynchronous clocks
 
@@ -60,8 +60,8 @@ set_false_path -hold -from [get_clocks sched_clk] -to [get_cells u_aon/u_echo_sy
 set_input_delay {*}$sched_outside 0 [get_ports sched_rst_n]
 set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 
-# sched_rst_n, into the switched reset synchronizer and the always-on latch that clears asynchronously, whose output
-# turns switched accesses at the register port to OFF at once.
+# sched_rst_n, into the always-on latch that it clears asynchronously. The sequencer reads the latch through a
+# two-stage synchronizer and resets the switched domain by the reset hold.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports sched_rst_n]
 set_false_path -hold -from [get_ports sched_rst_n] ;# asynchronous input
 

@@ -187,7 +187,7 @@ unconstrained.
    * - reset hold
      - ``reg_clk`` to ``sched_clk``
      - first stage of ``u_core/u_reset_sync``
-     - ORed with ``sched_rst_n`` into the switched reset synchronizer
+     - the switched domain's only reset, into its synchronizer
    * - clamp controls
      - ``reg_clk`` to ``sched_clk``
      - from ``u_aon/u_seq.u_clamp_flop`` and ``u_aon/u_seq.ready``
@@ -213,9 +213,8 @@ unconstrained.
    * - ``sched_rst_n``
      - input
      - from the port
-     - asynchronous, into the switched reset synchronizer and the always-on
-       latch that clears asynchronously, whose output turns switched accesses
-       to OFF at once
+     - asynchronous, into the always-on latch that it clears
+       asynchronously, read by the sequencer through a two-stage synchronizer
    * - ``reg_rst_n``
      - input
      - from the port

@@ -181,13 +181,11 @@ No port accepts a transfer while the logic behind it is in reset. While
 rises, ``reg_ack`` stays low. While the switched domain is in reset for any
 reason (``sched_rst_n``, ``reg_rst_n``, or the sequencer during power-up),
 isolated or off, every access that needs it completes with OFF, and a switched
-read that is outstanding when this starts is answered OFF. ``sched_rst_n`` is
-latched asynchronously in the always-on unit, so a low pulse of any length is
-seen, and ``PWR_STATUS[0]`` reads 0 from the moment it falls. A write
-acknowledged at the ``reg_clk`` edge at which ``sched_rst_n`` falls may be
-lost; the order of those two events is free. A read whose response has
-already been captured by the always-on unit when the switched domain stops
-completes with OK.
+read that is outstanding when this starts is answered OFF. The port decides
+from its state in the cycle of the acknowledge, so a switched read completes
+with OFF, and ``PWR_STATUS[0]`` reads 0, in every cycle in which a write would
+get OFF, even if the read data was taken a cycle earlier. How the port follows
+``sched_rst_n`` is given under Resets.
 
 ``reg_ack`` stays low while ``reg_rst_n`` is low and for two full cycles after
 it rises, so the first access can complete at the fourth rising edge of
@@ -551,11 +549,11 @@ Where two requests meet
    * - a command and a later read
      - the read sees every earlier command done
    * - a ``SIGNAL`` whose head task goes to a ready queue with an insert in
-     flight
+       flight
      - the signal's insert waits until that insert is done; both tasks end in
        priority order, and equal priorities in command order
    * - ``SUSPEND`` or ``DELETE`` of a task in a list with another operation in
-     flight
+       flight
      - waits until that list is free
    * - two walks on one link bank in one cycle
      - one waits a cycle; no effect on the outcome
@@ -572,7 +570,9 @@ Where two requests meet
    * - a port write and an interrupt line conversion
      - both are queued, in either order
    * - ``pwr_iso_req`` or ``sched_rst_n`` and an outstanding read
-     - the read completes with OFF
+     - the read completes with OFF once the port answers OFF, which is from
+       the next cycle after ``pwr_iso_req`` rises and from edge 4 after
+       ``sched_rst_n`` falls (see Resets)
    * - a signal from a line and ``pwr_iso_req``
      - the line returns to pending unless its signal was done
 
@@ -618,8 +618,8 @@ Power sequence
      - ready echo open, rest engaged
      - held
      - 1
-     - a probe bit sent through ``sched_clk`` registers has returned 1 and then
-       0, and the echo reads "in reset"
+     - the probe has made four round trips through ``sched_clk`` registers,
+       and the echo reads "in reset"
    * - RELEASE
      - ready echo open, rest engaged
      - released
@@ -640,8 +640,19 @@ side of every crossing in reset, answers an outstanding read with OFF, clears
 ``IRQ_CTRL[0]`` and raises ``pwr_iso_ack``. VDD_SW may be switched off once
 ``pwr_iso_ack`` is high, and must be on and stable before ``pwr_iso_req``
 falls. With both clocks running, ``pwr_iso_ack`` falls within 40 ``reg_clk``
-cycles after ``pwr_iso_req`` falls. If ``sched_clk`` is stopped, the sequencer
-stays in PROBE until it runs.
+cycles after ``pwr_iso_req`` falls.
+
+In PROBE the sequencer drives the probe to 1 and waits until the synchronized
+return reads 1, then sends 0, 1 and 0 in the same way, each value only after
+the previous one has come back. The probe passes three ``sched_clk`` registers
+that have no reset (a two-stage synchronizer and the return flop). At power-up
+they can hold at most three values that were never sent, so the fourth return
+can only be a value that ``sched_clk`` has carried through them. The sequencer
+goes to RELEASE when the fourth value has returned, the echo reads "in reset"
+and no ``sched_rst_n`` is seen. If ``sched_clk`` is stopped, or runs for only
+one or two edges, the sequencer stays in PROBE until it runs. Every entry into
+PROBE, from RELEASE or READY on a reset or a lost echo, starts the four round
+trips again.
 
 While the clamps are engaged every switched output is held: ``core_irq`` at 0,
 the ready echo at 0 (in reset), the FIFO read pointer at 0, the response
@@ -661,12 +672,52 @@ Resets
        cleared, sequencer to ISOLATED), and the switched domain is held in
        reset until the sequencer releases it
    * - ``sched_rst_n`` low
-     - the switched domain resets: every task FREE, queues not created,
-       nodes unlinked, elements idle in class 0, bindings cleared; the
-       always-on unit sees it at once, answers switched accesses OFF, drops
-       the command FIFO, answers an outstanding read OFF, returns in-flight
-       lines to pending, clears ``IRQ_CTRL[0]`` and runs PROBE and RELEASE
-       again; the always-on registers keep their values
+     - the switched domain resets (every task FREE, queues not created,
+       nodes unlinked, elements idle in class 0, bindings cleared). By edge 4
+       after the fall, as given below, the always-on unit answers switched
+       accesses OFF, drops the command FIFO, answers an outstanding read OFF,
+       returns in-flight lines to pending, clears ``IRQ_CTRL[0]`` and runs
+       PROBE and RELEASE again. The always-on registers keep their values.
+
+The always-on unit latches a fall of ``sched_rst_n`` asynchronously, so a low
+pulse of any length is kept, and reads the latch only through a two-stage
+``reg_clk`` synchronizer. Nothing else in the block reads ``sched_rst_n``. The
+port's answers, ``PWR_STATUS[0]`` and the pushes into the command FIFO follow
+the synchronized copy. The switched domain is reset by the sequencer's reset
+hold alone, and the sequencer leaves READY (or RELEASE) for PROBE in the cycle
+after the synchronized copy rises, so the switched domain enters reset only after the
+port has started to answer OFF. The sequencer holds that reset for the whole of
+PROBE, so a pulse of any length resets the switched domain fully, and while
+``sched_rst_n`` stays low the sequencer stays in PROBE.
+
+Edge 1 is the first rising edge of ``reg_clk`` after ``sched_rst_n`` falls.
+An access is then answered by the edge at which it is acknowledged.
+
+.. list-table:: Accesses after a fall of ``sched_rst_n``
+   :header-rows: 1
+
+   * - Acknowledged at
+     - Answer
+   * - edge 1 or 2
+     - as if no reset had come. A command write gets OK when the FIFO has
+       room, and its command is then discarded with the FIFO or undone by the
+       reset of the switched domain. A switched read gets its data with OK, or
+       OFF.
+   * - edge 3
+     - either answer, because the first synchronizer stage may resolve either
+       way when the fall is close to edge 1
+   * - edge 4 and later
+     - OFF for every access that needs the switched domain, and
+       ``PWR_STATUS[0]`` reads 0, until the sequencer has run PROBE and
+       RELEASE again after ``sched_rst_n`` has risen. A read still outstanding
+       completes with OFF.
+
+An access in the same ``reg_clk`` cycle as the fall is acknowledged at edge 1,
+so it gets the answer of a running domain. No command is pushed into the FIFO
+in a cycle in which the port answers OFF. Every access completes exactly once,
+and the port outputs change only after rising edges of ``reg_clk``, when
+``reg_rst_n`` falls, or when you change ``reg_req``, ``reg_we``, ``reg_addr``
+or ``reg_wdata``, never because ``sched_rst_n`` moved.
 
 The node and descriptor SRAMs are not cleared by reset: a node must be written
 by ``NODE_SET`` before it is linked, and a task's descriptor is written by its

@@ -56,16 +56,23 @@ Level, domains and clocks
      - own domain
 
 Every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has
-an asynchronous one. Each reset input passes a two-stage synchronizer
-(``hts_sync``) in the domain it resets. Two always-on flip-flops are set
+an asynchronous one. Each domain's reset passes a two-stage synchronizer
+(``hts_sync``) in that domain. Two always-on flip-flops are set
 asynchronously and kept out of scan: the clamp enable, set by ``reg_rst_n``,
 so that the clamps hold with no clock running, and the switched-reset latch,
 cleared by ``sched_rst_n``, so that a reset pulse of any length reaches the
 always-on unit.
 
-The switched domain's reset is ``sched_rst_n`` combined with the sequencer's
-reset hold, which ``reg_rst_n`` also asserts, so a reset of the always-on
-domain holds the switched domain in reset too.
+The switched domain's reset is the sequencer's reset hold alone, passed
+through the switched reset synchronizer. ``reg_rst_n`` asserts the hold, so a
+reset of the always-on domain holds the switched domain in reset too. A
+``sched_rst_n`` fall reaches the switched domain through the latch, its
+``reg_clk`` synchronizer and the sequencer, which leaves READY or RELEASE for
+PROBE and asserts the hold. Apart from its own hold, only that synchronizer
+reads the latch, so every ``reg_clk`` flip-flop and every port output sees
+``sched_rst_n`` through it. The switched domain therefore enters reset a few
+cycles after the port has started to answer OFF, and the interface document
+gives the answers edge by edge.
 
 Units
 -----
@@ -361,11 +368,15 @@ instances.
 
 The sequence on ``pwr_iso_req`` and the behaviour of the port while isolated
 are given in the interface document. The sequencer sends a probe bit to
-``u_core``, where two ``sched_clk`` registers return it, and releases the
-reset only after the probe has come back 1 and then 0 with the echo reading
-"in reset". This proves that ``sched_clk`` runs and that the echo has been
-clocked since the clamp opened, so a random power-up value of the echo
-register cannot pass as a reset.
+``u_core``, where a two-stage synchronizer and a return flop, none of them
+reset, send it back. It sends 1, 0, 1 and 0, each value after the previous one
+has returned, and releases the reset only after the fourth has returned with
+the echo reading "in reset". The three registers can hold at most three values
+at power-up that were never sent, so the fourth match proves that ``sched_clk``
+runs with VDD_SW on, and that the echo has been clocked since the clamp opened,
+so a random power-up value of the echo register cannot pass as a reset. The
+count is ``PROBE_TRIPS`` in ``hts_aon_seq``, one more than the registers on the
+path, and must follow them if that path changes.
 
 Crossings
 ---------
@@ -411,8 +422,8 @@ Crossings
      - two-stage synchronizer
    * - ``sched_rst_n``
      - port
-     - both
-     - reset synchronizer in each domain; asynchronous latch in ``u_aon``
+     - ``reg_clk``
+     - asynchronous latch in ``u_aon``, read only by a two-stage synchronizer
 
 Size
 ----

@@ -78,7 +78,6 @@ module gourami_hts (
   // Switched domain
   hts_core u_core (
     .sched_clk       (sched_clk),
-    .sched_rst_n     (sched_rst_n),
     .rst_hold        (rst_hold),
     .probe           (probe),
     .probe_return    (probe_return_sw),

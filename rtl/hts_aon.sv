@@ -47,7 +47,7 @@ module hts_aon (
   logic        xrst;
   logic        clamp_main;
   logic        clamp_echo;
-  logic        sched_reset_raw;
+  logic        sched_reset;
   logic        ready;
   logic        releasing;
   logic        ready_echo;
@@ -99,7 +99,7 @@ module hts_aon (
     .pwr_iso_req     (pwr_iso_req),
     .echo            (echo),
     .probe_return    (probe_return),
-    .sched_reset_raw (sched_reset_raw),
+    .sched_reset     (sched_reset),
     .ready           (ready),
     .releasing       (releasing),
     .rst_hold        (rst_hold),
@@ -157,7 +157,7 @@ module hts_aon (
   // choice rests on registered flags only, which keeps the port inputs out of
   // the conversion logic and still lets a line in between back-to-back writes.
   assign port_room = room && !convert_hold;
-  assign convert = convert_hold && room && convert_request;
+  assign convert = convert_hold && room && convert_request && served;
   assign push = port_push || convert;
   assign push_word = convert_hold ? {2'd2, 6'd0, convert_line, 64'd0} : port_word;
 
@@ -209,9 +209,9 @@ module hts_aon (
   assign pwr_wake_req = reg_rst_n && pwr_iso_ack && (pending & enable) != 64'd0;
 
   // Serve the register port
-  // Report the switched domain as ready only while its accesses are served,
-  // so a read just after a sched_rst_n pulse agrees with the OFF answers.
-  assign served = ready && !sched_reset_raw;
+  // The port answers, pushes and reports PWR_STATUS[0] on this one flag, which
+  // sees sched_rst_n only through the sequencer's synchronizer.
+  assign served = ready && !sched_reset;
   assign pwr_status = {58'd0, convert_enable, empty, releasing, pwr_iso_ack, pwr_iso_req, served};
 
   hts_aon_port u_port (
@@ -225,8 +225,7 @@ module hts_aon (
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .reg_status      (reg_status),
-    .ready           (ready),
-    .sched_reset_raw (sched_reset_raw),
+    .served          (served),
     .room            (port_room),
     .push            (port_push),
     .push_word       (port_word),

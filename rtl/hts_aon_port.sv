@@ -11,8 +11,7 @@ module hts_aon_port (
   output logic        reg_ack,
   output logic [63:0] reg_rdata,
   output logic [1:0]  reg_status,
-  input  logic        ready,
-  input  logic        sched_reset_raw,
+  input  logic        served,
   input  logic        room,
   output logic        push,
   output logic [77:0] push_word,
@@ -61,6 +60,7 @@ module hts_aon_port (
   logic        response_ready;
   logic [1:0]  status;
   logic [63:0] rdata;
+  logic        power_read;
 
   // Decode the address
   assign is_always_on = reg_addr[11:3] == 9'd0 && reg_addr[2:0] <= 3'd5;
@@ -75,11 +75,8 @@ module hts_aon_port (
                          || reg_addr[11:6] == 6'b001100
                          || reg_addr[11:10] == 2'b01;
 
-  // Answer switched accesses OFF at once on a reset pulse
-  // The raw latch decides the answer, so no write is reported OK after
-  // sched_rst_n falls. Pushes follow the registered ready flag, and whatever
-  // they add before the sequencer reacts is dropped with the FIFO.
-  assign off = !ready || sched_reset_raw;
+  // Answer switched accesses OFF unless served
+  assign off = !served;
 
   // Answer writes in the first cycle
   always_comb begin
@@ -109,16 +106,20 @@ module hts_aon_port (
 
   assign reg_ack = complete && reg_rst_n;
 
+  // Answer reads by the port's state in the acknowledge cycle
+  // Read data is captured at least a cycle before the acknowledge. A switched
+  // read completes OFF, and PWR_STATUS[0] reads 0, in every cycle in which a
+  // write would get OFF, even if the data was taken while the domain was served.
   assign reg_status = state == IDLE ? write_status
-                    : state == WAIT && !response_ready ? OFF
+                    : state == WAIT && (!response_ready || off) ? OFF
                     : status;
 
-  assign reg_rdata = rdata;
+  assign reg_rdata = state == WAIT && off ? 64'd0 : {rdata[63:1], rdata[0] && !(power_read && off)};
 
   // Push commands and write always-on registers
-  assign read_start = state == IDLE && reg_req && open && !reg_we && is_switched_read && ready && room;
+  assign read_start = state == IDLE && reg_req && open && !reg_we && is_switched_read && !off && room;
 
-  assign push = state == IDLE && reg_req && open && ready && room && (reg_we ? is_command : is_switched_read);
+  assign push = state == IDLE && reg_req && open && !off && room && (reg_we ? is_command : is_switched_read);
   assign push_word = {reg_we ? KIND_WRITE : KIND_READ, reg_addr, reg_we ? reg_wdata : 64'd0};
 
   assign write_pending = state == IDLE && reg_req && open && reg_we && reg_addr == 12'h002;
@@ -161,21 +162,24 @@ module hts_aon_port (
       status <= OK;
       rdata <= 64'd0;
       response_ready <= 1'b0;
+      power_read <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (read_start) begin
             state <= WAIT;
-          end else if (reg_req && open && !reg_we && !(is_switched_read && ready)) begin
+          end else if (reg_req && open && !reg_we && !(is_switched_read && !off)) begin
             state <= ANSWER;
             status <= answer_status;
             rdata <= answer_data;
+            power_read <= reg_addr == 12'h001;
           end
         end
         ANSWER: begin
           if (complete) begin
             state <= IDLE;
             rdata <= 64'd0;
+            power_read <= 1'b0;
           end
         end
         WAIT: begin

@@ -9,7 +9,7 @@ module hts_aon_seq (
   input  logic pwr_iso_req,
   input  logic echo,
   input  logic probe_return,
-  output logic sched_reset_raw,
+  output logic sched_reset,
   output logic ready,
   output logic releasing,
   output logic rst_hold,
@@ -26,19 +26,32 @@ module hts_aon_seq (
     READY    = 2'd3
   } state_t;
 
+  // The probe path in u_core holds three sched_clk registers with no reset
+  // (two synchronizer stages and the return flop). They can show at most three
+  // values they were never sent, so a fourth match needs a value carried
+  // through them by sched_clk.
+  localparam int PROBE_REGISTERS = 3;
+  localparam int PROBE_TRIPS = PROBE_REGISTERS + 1;
+  localparam int COUNT_BITS = $clog2(PROBE_TRIPS);
+  localparam logic [COUNT_BITS-1:0] LAST_TRIP = COUNT_BITS'(PROBE_TRIPS - 1);
+
   state_t state;
   state_t state_next;
-  logic   probe_phase;
-  logic   probe_phase_next;
+  logic   probe_match;
+  logic   sched_reset_raw;
   logic   sched_reset_seen;
   logic   rearm;
   logic   echo_clamp_next;
   logic   echo_open;
 
+  logic [COUNT_BITS-1:0] probe_count;
+  logic [COUNT_BITS-1:0] probe_count_next;
+
   // Latch sched_rst_n
   // sched_rst_n clears this flop asynchronously, so a pulse of any length is
-  // kept. It is rearmed only after the synchronizer has shown it and while the
-  // sequencer holds the switched reset itself.
+  // kept. Apart from its own hold, only the synchronizer reads it. It is
+  // rearmed only after the synchronizer has shown it and while the sequencer
+  // holds the switched reset itself.
   assign rearm = rst || (sched_reset_seen && (state == ISOLATED || state == PROBE));
 
   hts_async_flop u_reset_latch (
@@ -55,32 +68,35 @@ module hts_aon_seq (
     .q   (sched_reset_seen)
   );
 
+  assign sched_reset = sched_reset_seen;
+
   // Choose the next state
+  // PROBE sends 1, 0, 1, 0, each value only after the last one has come back,
+  // and releases on the last return with the echo low and no reset seen.
+  assign probe_match = probe_return == probe;
+
   always_comb begin
     state_next = state;
-    probe_phase_next = probe_phase;
+    probe_count_next = probe_count;
     case (state)
       ISOLATED: begin
-        probe_phase_next = 1'b0;
+        probe_count_next = '0;
         if (!pwr_iso_req) begin
           state_next = PROBE;
         end
       end
-      // Release only after the probe has come back 1 and then 0 with the echo
-      // low. This proves that sched_clk runs and that the echo register has
-      // been clocked since its clamp opened, so a power-up value can't pass.
       PROBE: begin
-        if (!probe_phase && probe_return) begin
-          probe_phase_next = 1'b1;
+        if (probe_match && probe_count != LAST_TRIP) begin
+          probe_count_next = probe_count + 1'b1;
         end
-        if (probe_phase && !probe_return && !echo && !sched_reset_seen) begin
+        if (probe_match && probe_count == LAST_TRIP && !echo && !sched_reset_seen) begin
           state_next = RELEASE;
         end
       end
       RELEASE: begin
         if (sched_reset_seen) begin
           state_next = PROBE;
-          probe_phase_next = 1'b0;
+          probe_count_next = '0;
         end else if (echo) begin
           state_next = READY;
         end
@@ -88,7 +104,7 @@ module hts_aon_seq (
       READY: begin
         if (sched_reset_seen || !echo) begin
           state_next = PROBE;
-          probe_phase_next = 1'b0;
+          probe_count_next = '0;
         end
       end
       default: begin
@@ -104,18 +120,18 @@ module hts_aon_seq (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= ISOLATED;
-      probe_phase <= 1'b0;
+      probe_count <= '0;
       ready <= 1'b0;
       releasing <= 1'b0;
       rst_hold <= 1'b1;
       probe <= 1'b0;
     end else begin
       state <= state_next;
-      probe_phase <= probe_phase_next;
+      probe_count <= probe_count_next;
       ready <= state_next == READY;
       releasing <= state_next == RELEASE;
       rst_hold <= state_next == ISOLATED || state_next == PROBE;
-      probe <= state_next == PROBE && !probe_phase_next;
+      probe <= state_next == PROBE && !probe_count_next[0];
     end
   end
 

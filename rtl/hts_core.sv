@@ -2,7 +2,6 @@
 
 module hts_core (
   input  logic        sched_clk,
-  input  logic        sched_rst_n,
   input  logic        rst_hold,
   input  logic        probe,
   output logic        probe_return,
@@ -157,11 +156,13 @@ module hts_core (
   logic [7:0]                       eset_prio;
 
   // Synchronize the reset
+  // sched_rst_n reaches this domain only through the sequencer's reset hold,
+  // so the domain enters reset after the port has started to answer OFF.
   hts_sync #(
     .WIDTH (1)
   ) u_reset_sync (
     .clk (sched_clk),
-    .d   (!sched_rst_n || rst_hold),
+    .d   (rst_hold),
     .q   (rst)
   );
 
@@ -171,7 +172,8 @@ module hts_core (
 
   // Return the probe
   // The probe registers have no reset, because they must run while the
-  // domain is held in reset.
+  // domain is held in reset. The sequencer's handshake count assumes these
+  // three registers (PROBE_REGISTERS in hts_aon_seq).
   hts_sync #(
     .WIDTH (1)
   ) u_probe_sync (

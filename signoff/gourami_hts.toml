@@ -102,7 +102,7 @@ reason = "response acknowledge toggle into a two-stage synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_aon/u_seq*probe*", "u_aon/u_seq*rst_hold*"]
-reason = "probe bit and reset hold, each into a two-stage synchronizer"
+reason = "probe bit, each value held until it has come back, and reset hold, each from a reg_clk flip-flop into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -130,7 +130,7 @@ reason = "response held from its toggle until the acknowledge toggle returns, an
 scheme = "synchroniser"
 from = ["u_core/ready_echo*", "u_core/probe_return*"]
 gated_by = ["u_aon/u_seq*u_clamp_flop*", "test_mode"]
-reason = "ready echo and probe return through their own clamp into a two-stage synchronizer"
+reason = "ready echo and probe return, each from a sched_clk flip-flop through their own clamp into a two-stage synchronizer"
 
 # Asynchronous inputs
 
@@ -138,7 +138,7 @@ reason = "ready echo and probe return through their own clamp into a two-stage s
 scheme = "other"
 from = ["sched_rst_n"]
 to = ["u_aon/u_seq*u_reset_latch*"]
-reason = "the latch clears asynchronously so that a pulse of any length is kept, and the sequencer reads it through a two-stage synchronizer"
+reason = "sched_rst_n reaches only this latch, which clears asynchronously so that a pulse of any length is kept, and which nothing but its own hold and a two-stage reg_clk synchronizer reads, so the switched domain is reset through the sequencer's reset hold"
 
 [[crossing]]
 scheme = "other"
@@ -148,8 +148,8 @@ reason = "the clamp enable is set asynchronously so that the clamps hold from ti
 
 [[crossing]]
 scheme = "reset"
-from = ["sched_rst_n", "reg_rst_n"]
-reason = "resets of the two domains, each through a two-stage synchronizer in the domain it resets"
+from = ["reg_rst_n"]
+reason = "always-on reset through a two-stage synchronizer in the always-on domain"
 
 [[crossing]]
 scheme = "static"
