@@ -149,13 +149,16 @@ $(LAYOUT_DIR)/reports/supplies_%.rpt: $(LAYOUT_DIR)/%.sums scripts/count_supplie
 	    | grep -E '^(PASS|FAIL|domain|u_|other|  )' || { tail -20 $(LAYOUT_DIR)/logs/supplies_$*.log; exit 1; }
 	@grep -q '^PASS' $@
 
-# Floorplan and scan rules on the placed design
-$(LAYOUT_DIR)/reports/check_floorplan.rpt: $(LAYOUT_DIR)/5_place.sums scripts/check_floorplan.tcl | $(LAYOUT_DIR)/5_place.odb
-	@echo "floorplan check: log in $(LAYOUT_DIR)/logs/check_floorplan.log"
+# Floorplan and scan rules on the placed design, and again on the routed one, which has the tree and repair buffers
+$(LAYOUT_DIR)/reports/check_floorplan_%.rpt: $(LAYOUT_DIR)/%.sums scripts/check_floorplan.tcl | $(LAYOUT_DIR)/%.odb
+	@echo "floorplan check on $*: log in $(LAYOUT_DIR)/logs/check_floorplan_$*.log"
 	@rm -f $@
-	@$(LAYOUT_ENV) CHECK_STAGE=5_place $(ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/check_floorplan.log \
-	    | grep -E '^(PASS|FAIL|  )' || { tail -20 $(LAYOUT_DIR)/logs/check_floorplan.log; exit 1; }
+	@$(LAYOUT_ENV) CHECK_STAGE=$* $(ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/check_floorplan_$*.log \
+	    | grep -E '^(PASS|FAIL|  )' || { tail -20 $(LAYOUT_DIR)/logs/check_floorplan_$*.log; exit 1; }
 	@test -s $@
+
+# Views for the chip's integration
+include flow/handoff.mk
 
 # Pictures of the placed and routed design, drawn by the open tool from the DEF
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/5_place.sums scripts/layout_image.tcl | $(LAYOUT_DIR)/5_place.odb
@@ -184,7 +187,8 @@ route: $(LAYOUT_DIR)/7_route.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 final: $(LAYOUT_DIR)/8_final.odb
 gds: $(LAYOUT_DIR)/8_final.gds
-check-floorplan: $(LAYOUT_DIR)/reports/check_floorplan.rpt
+check-floorplan: $(LAYOUT_DIR)/reports/check_floorplan_5_place.rpt
+check-floorplan-routed: $(LAYOUT_DIR)/reports/check_floorplan_7_eco.rpt
 check-supplies: $(foreach stage,$(SUPPLY_STAGES),$(LAYOUT_DIR)/reports/supplies_$(stage).rpt)
 image: $(LAYOUT_IMAGE)
 image-routed: $(ROUTED_IMAGE)
@@ -206,7 +210,7 @@ ci-layout: place ir check-floorplan report-timing
 
 # Everything from the netlist to the layout stream, then the sign-off run and the project's own checks
 # The project's checks run whatever the verdict, and the target fails if either part does.
-signoff: gds
+signoff: gds handoff
 	@echo "sign-off: log in $(SIGNOFF_DIR).log"
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	@signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR).log 2>&1; status=$$?; \
@@ -217,5 +221,6 @@ signoff: gds
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
-.PHONY: floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-supplies image \
+.PHONY: floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-floorplan-routed \
+    check-supplies image \
     image-routed report-timing check-vt ci-layout signoff clean-layout

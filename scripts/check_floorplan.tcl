@@ -414,13 +414,14 @@ verdict power_intent [expr {[llength $named_clamps] > 0 && [llength $clamp_fault
   "[expr {[llength $named_domains] / 2}] domains, [llength $named_clamps] clamps named, [llength $clamp_faults] faults [lrange $clamp_faults 0 4]"
 
 # Write the report
-set report [open [file join $report_dir check_floorplan.rpt] w]
+set report_file [file join $report_dir check_floorplan_$check_stage.rpt]
+set report [open $report_file w]
 puts $report "$check_stage"
 foreach line $results {
   puts $report $line
 }
 close $report
 if {$failures > 0} {
-  file delete [file join $report_dir check_floorplan.rpt]
+  file delete $report_file
   fail "$failures floorplan rules broken"
 }
