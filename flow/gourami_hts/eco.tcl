@@ -25,11 +25,15 @@ set setup_slack [worst_slack_ps max]
 set hold_slack [worst_slack_ps min]
 stage_log [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# Count the pins over their slew, load or fanout limits
+# Count the pins over their slew, load or fanout limits, the test inputs' trees included
 proc electrical_violations {} {
+  set test_ports [get_ports $::test_ports]
+  unset_case_analysis $test_ports
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  set count [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  set_case_analysis 0 $test_ports
+  return $count
 }
 set electrical [electrical_violations]
 stage_log "$electrical pins over their slew, load or fanout limits"
@@ -51,7 +55,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   # Repair only what fails, limits and hold first, on the extracted wires
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
   }
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin

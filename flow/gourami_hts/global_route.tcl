@@ -23,7 +23,7 @@ report_worst_slack -min
 
 # Repair on the routed wire lengths, then route the changed nets again
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set joined [join_aon_buffers $placed_cells]

@@ -36,7 +36,7 @@ stage_log "every signal port buffered"
 
 # Buffer long nets such as the scan enable, then put new cells in the right domain
 estimate_parasitics -placement
-repair_design
+repair_limits
 set joined [join_aon_buffers $placed_cells]
 stage_log "$joined new cells are in the always-on group"
 

@@ -89,6 +89,7 @@ set scan_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
 set scan_stitched 1
 
 # Power grid

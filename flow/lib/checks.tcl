@@ -21,6 +21,15 @@ proc read_constraints {} {
   stage_log "constraints read cleanly from [llength $::sdc_files] files"
 }
 
+# Repair slew, load and fanout with the test inputs free. Case analysis holds them at 0 for timing, which also leaves
+# their trees without a slew, so the repair would not see a weak scan-enable buffer.
+proc repair_limits {args} {
+  set test_ports [get_ports $::test_ports]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
+}
+
 proc check_constrained {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
