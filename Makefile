@@ -16,6 +16,7 @@ LAYOUT_IMAGE ?= build/$(DESIGN)/$(DESIGN)_placed.png
 ROUTED_IMAGE ?= build/$(DESIGN)/$(DESIGN)_routed.png
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # Settings and procedures that every layout stage reads
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl flow/$(DESIGN).upf $(sort $(wildcard flow/lib/*.tcl))
@@ -213,9 +214,11 @@ ci-layout: place ir check-floorplan report-timing
 signoff: gds handoff
 	@echo "sign-off: log in $(SIGNOFF_DIR).log"
 	@mkdir -p $(dir $(SIGNOFF_DIR))
-	@signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR).log 2>&1; status=$$?; \
+	@signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; status=$$?; \
 	    tail -40 $(SIGNOFF_DIR).log; \
-	    $(MAKE) --no-print-directory sim-reset sim-poweroff sim-scan SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v check-floorplan check-supplies check-vt || status=1; \
+	    $(MAKE) --no-print-directory --keep-going sim-reset sim-poweroff sim-powerup sim-scan SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v \
+	        sim-poweroff-netlist POWEROFF_NETLIST=$(LAYOUT_DIR)/8_final.v check-floorplan check-floorplan-routed \
+	        check-supplies check-vt check-upf || status=1; \
 	    echo "signoff: exit $$status"; exit $$status
 
 clean-layout:

@@ -250,3 +250,49 @@ Found later
        unknown, so every four-state run fails.
      - The assertion waits for a known reset.
      - ``make sim-reset``, which found it
+   * - LF-4
+     - high
+     - ``sched_rst_n`` is latched asynchronously, and the latch output
+       reaches the port's OFF decision, and so ``reg_ack``, ``reg_status``
+       and the FIFO push, without a synchronizer. A fall near a ``reg_clk``
+       edge can leave a ``reg_clk`` flip-flop metastable or move a port
+       output inside the cycle.
+     - The port, ``PWR_STATUS[0]`` and every push follow the latch's
+       two-stage synchronizer. The switched domain is reset by the
+       sequencer's reset hold alone, so it enters reset only after the port
+       answers OFF. The interface gives the answer at each ``reg_clk`` edge
+       after the fall.
+     - ``+test=sched_reset``: falls at phases across a ``reg_clk`` period in
+       mid-traffic, short pulses, accesses right after the reset, and a
+       check that the port outputs stay steady between edges
+   * - LF-5
+     - medium
+     - The probe that gates the release returns 1 then 0, which a probe
+       path powering up with that pattern supplies after one ``sched_clk``
+       edge, so the release proves only one edge.
+     - PROBE needs four round trips (1, 0, 1, 0), each value sent after the
+       previous one returned. The path has three unreset registers, so the
+       fourth return must have been carried by ``sched_clk``.
+     - ``+test=power`` with the path starting at 1, 0, 1 and ``sched_clk``
+       stopped, or giving one or two edges; ``make sim-powerup`` from random
+       register values for 20 seeds
+   * - LF-6
+     - high
+     - Repair buffers on three clamp-enable nets (65 of 111 main clamps),
+       the inverters that synthesis placed at the top ahead of
+       ``core_irq``, and the ``core_irq`` port buffers were given to the
+       switched domain. With VDD_SW off those clamps and ``core_irq`` are
+       unknown. The floorplan check skipped every clamp input and no output
+       port.
+     - A clamp's enable counts as an always-on input when repair cells are
+       given a domain, and cells at the top get the domain of what feeds
+       them. The floorplan check looks at clamp enables and output ports.
+     - ``make check-upf`` and ``make sim-poweroff-netlist``, which found it;
+       ``make check-floorplan-routed`` now fails the old layout with 97
+       faults
+   * - LF-7
+     - low
+     - The always-on strip was sized at its 50% limit without the port
+       buffers, and reached 50.8% after the ``reg_clk`` tree and hold repair.
+     - The port buffers are counted and the strip is sized at 46%.
+     - ``make check-floorplan-routed``, which found it

@@ -486,6 +486,82 @@ def test_fetch_requeue_ambiguity():
     assert not model.ambiguous
 
 
+def test_node_link_behind_insert_lf2():
+    model = fresh_model()
+    write_ok(model, hts.CLASS, class_data(16, 2))
+    set_node(model, 20, [(0, 21)])
+    set_node(model, 21, [(1, 140)])
+    write_ok(model, hts.NODE_LINK, node_link_data(20, root=True, cls=2))
+    ready_queue(model, 140, 21, 0)
+    assert read_ok(model, hts.ERROR) == 0
+
+    # The insert comes first in command order, so node 21 is eligible and the link fails
+    link = node_link_data(21, 20, 0)
+    create(model, 720, 60, 140)
+    write_ok(model, hts.NODE_LINK, link)
+    assert read_ok(model, hts.ERROR) == link << 32 | 1 << 16 | 0x05 << 5 | 3 << 1 | 1
+    assert model.core_irq == 0
+
+    write_ok(model, hts.DELETE, 720)
+    write_ok(model, hts.NODE_LINK, link)
+    create(model, 721, 70, 140)
+    assert model.core_irq == 1 << 16
+    assert fetch(model, 16) == (721, 70)
+    assert read_ok(model, hts.ERROR) == 0
+
+
+def test_error_saturation_by_commands():
+    model = fresh_model()
+    write_ok(model, hts.SUSPEND, 777)
+    for index in range(1, 65537):
+        write_ok(model, hts.PRIORITY, priority_data(31, index & 0xFF))
+    assert read_ok(model, hts.ERROR) == 777 << 32 | 0xFFFF << 16 | 0x01 << 5 | 1 << 1 | 1
+    assert read_ok(model, hts.ERROR) == 0
+    write_ok(model, hts.PRIORITY, priority_data(30, 9))
+    write_ok(model, hts.SUSPEND, 777)
+    assert read_ok(model, hts.ERROR) == 0x091E << 32 | 2 << 16 | 0x09 << 5 | 4 << 1 | 1
+
+
+def test_cache_fill_and_tail_slots():
+    model = fresh_model()
+
+    # A walk from the head after the head's removal fills the way, and later inserts land among its entries
+    ready_queue(model, 120, 124, 0)
+    for index in range(8):
+        create(model, 901 + index, 200 - 20 * index, 120)
+    write_ok(model, hts.SUSPEND, 901)
+    create(model, 909, 50, 120)
+    op = model.list_ops[0]
+    assert op.hops == 7 and op.cached == 0
+    create(model, 910, 150, 120)
+    assert model.list_ops[0].position == 2 and model.list_ops[0].cached == 3
+    create(model, 911, 130, 120)
+    create(model, 912, 170, 120)
+    write_ok(model, hts.RESUME, 901)
+    assert list_of(model, 120) == [901, 902, 912, 903, 910, 904, 911, 905, 906, 907, 908, 909]
+
+    # Head inserts take two slots, tail inserts behind n tasks n - 2 with the cache and n + 2 without
+    ready_queue(model, 122, 124, 1)
+    create(model, 940, 5, 122)
+    head = []
+    for index in range(8):
+        create(model, 941 + index, 10 + 10 * index, 122)
+        head.append(model.list_ops[0].bank_slots_cached)
+    assert head == [2] * 8
+    ready_queue(model, 121, 124, 2)
+    for index in range(16):
+        create(model, 950 + index, 250 - 10 * index, 121)
+    cached = []
+    uncached = []
+    for index in range(8):
+        create(model, 966 + index, 90 - 10 * index, 121)
+        cached.append(model.list_ops[0].bank_slots_cached)
+        uncached.append(model.list_ops[0].bank_slots)
+    assert cached == [16 + index - 2 for index in range(8)]
+    assert uncached == [16 + index + 2 for index in range(8)]
+    assert sum(cached) - sum(head) == 124 and sum(uncached) - sum(head) == 156
+
+
 def decode_vector(line):
     word = int(line, 16)
     return (bits(word, 209, 206), bits(word, 205, 194), bits(word, 193, 130),
@@ -554,6 +630,9 @@ TESTS = [
     test_interrupt_lines_and_power_dr5,
     test_resets,
     test_fetch_requeue_ambiguity,
+    test_node_link_behind_insert_lf2,
+    test_error_saturation_by_commands,
+    test_cache_fill_and_tail_slots,
     test_vectors_replay,
 ]
 

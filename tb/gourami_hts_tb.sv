@@ -820,9 +820,276 @@ module gourami_hts_tb;
     play_vectors(file_name, 1'b0);
   endtask
 
+  // hold the port outputs between reg_clk edges
+  // Take them just after the requester's inputs settle at the falling edge and again 1 ps before the
+  // rising edge, so that a sched_rst_n fall close to the edge is caught as well.
+  logic hold_check_on = 1'b0;
+  logic [66:0] port_settled;
+  realtime last_reg_rise = 0.0;
+
+  always @(posedge reg_clk) last_reg_rise = $realtime;
+
+  always @(negedge reg_clk) begin
+    #(0.01);
+    port_settled = {reg_ack, reg_status, reg_rdata};
+    #(RegPeriod / 2.0 - 0.011);
+    if (hold_check_on && {reg_ack, reg_status, reg_rdata} !== port_settled)
+      report_error($sformatf("port outputs moved between reg_clk edges: ack %b status %0d rdata 0x%016h, then ack %b status %0d rdata 0x%016h",
+                             port_settled[66], port_settled[65:64], port_settled[63:0], reg_ack, reg_status,
+                             reg_rdata));
+  end
+
+  // sched_rst_n at a chosen phase of reg_clk in mid-traffic
+  localparam realtime TrialPhases [11] = '{0.005, 0.02, 0.35, 0.7, 1.05, 1.25, 1.45, 1.8, 2.15, 2.48, 2.495};
+  localparam int TrialAtAlwaysOn = 13;
+  localparam int TrialAtRead = 14;
+  localparam int TrialAtWrite = 15;
+  localparam int TrialLowCycles = 20;
+  localparam int TrialAfterAccesses = 8;
+  localparam int TrialRecoveryLimit = 400;
+
+  logic trial_write [$];
+  logic [11:0] trial_address [$];
+  logic [63:0] trial_data [$];
+  logic [1:0] trial_status [$];
+  logic [63:0] trial_read [$];
+  realtime trial_time [$];
+  logic [8:0] binding_before [64];
+  logic [8:0] binding_after [64];
+  realtime trial_edge;
+  realtime trial_rise;
+  bit trial_fallen;
+  bit trial_risen;
+  bit trial_off;
+  bit trial_served;
+  bit trial_stop;
+  bit trial_counting = 1'b0;
+  int trial_started;
+  int trial_done;
+  int trial_acks;
+  int trial_serial = 0;
+
+  always @(posedge reg_sample)
+    if (trial_counting && reg_ack === 1'b1) trial_acks++;
+
+  function automatic int trial_queue(int line);
+    return (3 * line + 7 * trial_serial + 1) % 256;
+  endfunction
+
+  // Number the edge of an acknowledge, edge 1 being the first rising edge of reg_clk after the fall.
+  function automatic int trial_edge_number(realtime ack_time);
+    if (!trial_fallen || ack_time < trial_edge - 0.001) return 0;
+    return 1 + int'((ack_time - trial_edge) / RegPeriod);
+  endfunction
+
+  function automatic bit trial_served_answer(logic [11:0] address, logic [1:0] status, logic [63:0] data);
+    if (address == AddrPwrStatus) return data[PwrReady] === 1'b1;
+    return address > AddrIrqInflight && status === StatusOk;
+  endfunction
+
+  // Cycle through command writes, switched reads and always-on accesses until told to stop.
+  // A run of five command writes follows the always-on write, so that one lands on each of edges 1 to 5.
+  task automatic trial_traffic(input int first_line);
+    logic write;
+    logic [11:0] address;
+    logic [63:0] data;
+    logic [63:0] read_data;
+    logic [1:0] status;
+    int cycles;
+    int slot;
+    int line;
+    int index = 0;
+    while (!trial_stop) begin
+      slot = index % 12;
+      line = (first_line + 6 * (index / 12) + (slot >= 4 && slot <= 8 ? slot - 3 : slot == 10 ? 2 : 0)) % 64;
+      write = 1'b0;
+      data = 64'd0;
+      case (slot)
+        0, 4, 5, 6, 7, 8: begin
+          write = 1'b1;
+          address = AddrBind;
+          data = bind_data(line, trial_queue(line), 1'b1);
+        end
+        1: address = AddrId;
+        2, 10: address = binding_addr(line);
+        3: begin
+          write = 1'b1;
+          address = AddrIrqEnable;
+          data = {32'(trial_serial), 32'(index)};
+        end
+        9: address = AddrPwrStatus;
+        default: address = AddrIrqEnable;
+      endcase
+      trial_started = index;
+      port_access(write, address, data, read_data, status, cycles);
+      trial_write.push_back(write);
+      trial_address.push_back(address);
+      trial_data.push_back(data);
+      trial_status.push_back(status);
+      trial_read.push_back(read_data);
+      trial_time.push_back(last_ack_time);
+      if (trial_edge_number(last_ack_time) >= 4 && address > AddrIrqInflight && status === StatusOff)
+        trial_off = 1'b1;
+      if (trial_off && trial_risen && last_ack_time > trial_rise && trial_served_answer(address, status, read_data))
+        trial_served = 1'b1;
+      trial_done++;
+      index++;
+    end
+  endtask
+
+  // Judge every answer of a trial against the sched_rst_n rule.
+  // The domain counts as served again from the first served answer after the rise that follows an OFF.
+  task automatic judge_trial();
+    bit off = 1'b0;
+    bit recovered = 1'b0;
+    bit late;
+    bit served;
+    int edge_number;
+    int line;
+    logic [63:0] enable_value = 64'd0;
+    logic [8:0] expected;
+    string access;
+
+    foreach (trial_time[index]) begin
+      edge_number = trial_edge_number(trial_time[index]);
+      late = trial_risen && trial_time[index] > trial_rise;
+      served = trial_served_answer(trial_address[index], trial_status[index], trial_read[index]);
+      if (!recovered && off && late && served) recovered = 1'b1;
+      access = $sformatf("access %0d, %s 0x%03h acknowledged at edge %0d", index,
+                         trial_write[index] ? "write" : "read", trial_address[index], edge_number);
+
+      // always-on registers
+      if (trial_address[index] <= AddrIrqInflight) begin
+        if (trial_status[index] !== StatusOk)
+          report_error($sformatf("%s: status %0d, expected OK", access, trial_status[index]));
+        else if (trial_write[index])
+          enable_value = trial_data[index];
+        else if (trial_address[index] == AddrId && trial_read[index][31:0] !== IdValue)
+          report_error($sformatf("%s: ID 0x%016h", access, trial_read[index]));
+        else if (trial_address[index] == AddrIrqEnable && trial_read[index] !== enable_value)
+          report_error($sformatf("%s: IRQ_ENABLE 0x%016h, expected 0x%016h", access, trial_read[index],
+                                 enable_value));
+        else if (trial_address[index] == AddrPwrStatus && edge_number != 3
+                 && trial_read[index][PwrReady] !== (edge_number <= 2 || recovered))
+          report_error($sformatf("%s: PWR_STATUS[0] %b", access, trial_read[index][PwrReady]));
+        continue;
+      end
+
+      // switched accesses
+      if (edge_number == 0 || (edge_number <= 2 && trial_write[index]) || (edge_number >= 4 && recovered)) begin
+        if (trial_status[index] !== StatusOk)
+          report_error($sformatf("%s: status %0d, expected OK", access, trial_status[index]));
+      end else if (edge_number >= 4) begin
+        if (trial_status[index] !== StatusOff)
+          report_error($sformatf("%s: status %0d, expected OFF", access, trial_status[index]));
+        off = 1'b1;
+      end else if (trial_status[index] !== StatusOk && trial_status[index] !== StatusOff) begin
+        report_error($sformatf("%s: status %0d, expected OK or OFF", access, trial_status[index]));
+      end
+      if (trial_status[index] !== StatusOk) continue;
+
+      // follow the bindings on either side of the reset
+      if (trial_write[index]) begin
+        line = int'(trial_data[index][5:0]);
+        if (edge_number <= 3) binding_before[line] = {1'b1, trial_data[index][15:8]};
+        else binding_after[line] = {1'b1, trial_data[index][15:8]};
+      end else begin
+        line = int'(trial_address[index][5:0]);
+        expected = edge_number <= 3 ? binding_before[line] : binding_after[line];
+        if (trial_read[index][8] !== expected[8] || (expected[8] && trial_read[index][7:0] !== expected[7:0]))
+          report_error($sformatf("%s: BINDING 0x%03h, expected 0x%03h", access, trial_read[index][8:0],
+                                 expected));
+      end
+    end
+    if (!off) report_error("no switched access answered OFF from edge 4 on");
+  endtask
+
+  task automatic sched_reset_trial(input int point, input realtime phase, input realtime low_time);
+    string what;
+    string where = "in an ID read";
+    int queue = 160 + trial_serial % 64;
+    int first_line = (11 * trial_serial) % 64;
+    int cycles;
+    int after;
+    int first_after_rise;
+
+    if (point == TrialAtWrite) where = "before a command write";
+    if (point == TrialAtRead) where = "with a switched read outstanding";
+    what = $sformatf("fall %0.3f ns after an edge %s, low %0.2f ns", phase, where, low_time);
+    begin_step(what);
+    trial_serial++;
+    write_reg(AddrQueue, queue_data(queue, KindPending, 0, 0));
+    write_reg(AddrIrqCtrl, 64'h1);
+    foreach (binding_after[line]) begin
+      binding_before[line] = binding_after[line];
+      binding_after[line] = 9'd0;
+    end
+    trial_write.delete();
+    trial_address.delete();
+    trial_data.delete();
+    trial_status.delete();
+    trial_read.delete();
+    trial_time.delete();
+    trial_fallen = 1'b0;
+    trial_risen = 1'b0;
+    trial_off = 1'b0;
+    trial_served = 1'b0;
+    trial_stop = 1'b0;
+    trial_started = -1;
+    trial_done = 0;
+    trial_acks = 0;
+    trial_counting = 1'b1;
+
+    fork
+      trial_traffic(first_line);
+      begin
+        wait (trial_started == point);
+        @(posedge reg_clk);
+        if (point == TrialAtRead) @(posedge reg_clk);
+        #(phase);
+        trial_edge = last_reg_rise + RegPeriod;
+        trial_fallen = 1'b1;
+        sched_rst_n = 1'b0;
+        #(low_time);
+        sched_rst_n = 1'b1;
+        trial_rise = $realtime;
+        trial_risen = 1'b1;
+        cycles = 0;
+        while (!trial_served && cycles < TrialRecoveryLimit) begin
+          @(posedge reg_clk);
+          cycles++;
+        end
+        if (!trial_served)
+          report_error($sformatf("no switched access served %0d reg_clk cycles after the rise",
+                                 TrialRecoveryLimit));
+        after = trial_done + TrialAfterAccesses;
+        wait (trial_done >= after);
+        trial_stop = 1'b1;
+      end
+    join
+    trial_counting = 1'b0;
+
+    if (trial_acks != trial_time.size())
+      report_error($sformatf("%0d acknowledges for %0d accesses", trial_acks, trial_time.size()));
+    judge_trial();
+    first_after_rise = 0;
+    foreach (trial_time[index])
+      if (first_after_rise == 0 && trial_time[index] > trial_rise && trial_address[index] > AddrIrqInflight)
+        first_after_rise = index;
+    $display("%t %s: %0d accesses, first switched one after the rise at edge %0d with status %0d, served again %0d reg_clk cycles after the rise",
+             $realtime, test_name, trial_time.size(), trial_edge_number(trial_time[first_after_rise]),
+             trial_status[first_after_rise], cycles);
+
+    // Nothing written before the reset may be left.
+    foreach (binding_before[line])
+      if (binding_before[line][8])
+        check_reg(binding_addr(line), {55'd0, binding_after[line]}, binding_after[line][8] ? 64'h1FF : 64'h100,
+                  $sformatf("BINDING %0d after the reset", line));
+    check_reg(queue_addr(queue), 64'd0, 64'h1, "queue created before the reset");
+    check_reg(AddrIrqCtrl, 64'd0, 64'h1, "IRQ_CTRL after the reset");
+  endtask
+
   task automatic run_sched_reset();
-    realtime fall_time;
-    realtime rise_time;
     realtime normal_period;
     int polls;
     logic [63:0] value;
@@ -838,26 +1105,22 @@ module gourami_hts_tb;
     write_reg(AddrIrqCtrl, 64'h1);
     write_reg(AddrBind, bind_data(4, 20, 1'b1));
 
-    // pulse sched_rst_n alone in mid-traffic
-    begin_step("sched_rst_n in mid-traffic");
-    make_traffic(100, 40);
-    fork
-      run_traffic();
-      begin
-        wait (traffic_done == 12);
-        #(0.9);
-        fall_time = $realtime;
-        pulse_sched_reset(40 * sched_period);
-        rise_time = $realtime;
-      end
-    join
-    wait_ready();
-    settle(20);
-    check_traffic(fall_time, rise_time);
-    check_reg(AddrIrqEnable, 64'h00FF_0000_0000_F0F0, '1, "IRQ_ENABLE kept over sched_rst_n");
-    check_reg(AddrIrqCtrl, 64'h0, 64'h1, "IRQ_CTRL after sched_rst_n");
-    check_reg(binding_addr(4), 64'h0, 64'h100, "BINDING after sched_rst_n");
-    check_reg(AddrError, 64'h0, 64'h1, "ERROR after sched_rst_n");
+    // sweep the fall of sched_rst_n across a reg_clk period in mid-traffic
+    hold_check_on = 1'b1;
+    foreach (binding_after[line]) binding_after[line] = 9'd0;
+    binding_after[4] = {1'b1, 8'd20};
+    foreach (TrialPhases[index]) begin
+      sched_reset_trial(TrialAtWrite, TrialPhases[index], TrialLowCycles * RegPeriod);
+      sched_reset_trial(TrialAtRead, TrialPhases[index], TrialLowCycles * RegPeriod);
+      sched_reset_trial(TrialAtAlwaysOn, TrialPhases[index], TrialLowCycles * RegPeriod);
+    end
+
+    // pulses of one reg_clk cycle and shorter
+    sched_reset_trial(TrialAtWrite, 0.02, RegPeriod);
+    sched_reset_trial(TrialAtRead, 2.48, RegPeriod);
+    sched_reset_trial(TrialAtWrite, 2.48, 0.3);
+    sched_reset_trial(TrialAtRead, 0.02, 0.3);
+    check_reg(AddrError, 64'h0, 64'h1, "ERROR after the sched_rst_n sweep");
 
     // access the port in the first reg_clk cycle after the reset
     begin_step("access in the first cycle after sched_rst_n");
@@ -874,6 +1137,17 @@ module gourami_hts_tb;
     write_reg(AddrQueue, queue_data(151, KindPending, 0, 0));
     check_reg(queue_addr(150), 64'h0, 64'h1, "queue written while in reset");
     check_reg(queue_addr(151), 64'h3, 64'h3, "queue written after recovery");
+
+    begin_step("switched read in the first cycle after sched_rst_n");
+    @(negedge reg_clk);
+    #(0.3);
+    sched_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(2.45);
+    sched_rst_n = 1'b1;
+    check_access(1'b0, queue_addr(151), 64'd0, StatusOff, 2, "switched read in the first cycle after sched_rst_n");
+    wait_ready();
+    check_reg(queue_addr(151), 64'h0, 64'h1, "queue read as soon as the switched domain is ready");
 
     // hold a read outstanding across the reset
     begin_step("read outstanding at sched_rst_n");
@@ -942,6 +1216,7 @@ module gourami_hts_tb;
 
     begin_step("block works after the resets");
     prove_dispatch(0, 10, 500, 77);
+    hold_check_on = 1'b0;
   endtask
 
   task automatic run_reg_reset();
@@ -1031,6 +1306,7 @@ module gourami_hts_tb;
     fell_stopped = 1'b0;
     fork
       begin
+        @(posedge reg_clk);
         #(clock_delay);
         sched_clock_on = 1'b1;
       end
@@ -1088,6 +1364,149 @@ module gourami_hts_tb;
     prove_dispatch(7, 42, 302, 33);
   endtask
 
+  // draw the power-up timing
+  int unsigned power_seed = 32'h2545_F491;
+
+  // Draw numbers from a generator of the bench's own, so that +seed alone sets the timing.
+  function automatic int power_draw(int range);
+    power_seed ^= power_seed << 13;
+    power_seed ^= power_seed >> 17;
+    power_seed ^= power_seed << 5;
+    return int'(power_seed % unsigned'(range));
+  endfunction
+
+  // drive sched_clk by hand
+  // The generator finishes the cycle it is in, so wait one period before driving the clock by hand.
+  task automatic stop_sched_clock();
+    sched_clock_on = 1'b0;
+    #(sched_period + 0.01);
+  endtask
+
+  task automatic sched_clock_edges(input int count);
+    repeat (count) begin
+      sched_clk = 1'b1;
+      #(sched_period / 2.0);
+      sched_clk = 1'b0;
+      #(sched_period / 2.0);
+    end
+  endtask
+
+  // The switched reset must stay held while sched_clk is stopped.
+  task automatic expect_no_release(input realtime hold_time, input string what);
+    logic [63:0] value;
+    logic [1:0] status;
+    int cycles;
+    int polls = 0;
+    realtime end_time = $realtime + hold_time;
+    bit released = 1'b0;
+
+    check_access(1'b1, AddrQueue, queue_data(90, KindPending, 0, 0), StatusOff, 1,
+                 $sformatf("%s: command write", what));
+    check_access(1'b0, queue_addr(90), 64'd0, StatusOff, 2, $sformatf("%s: switched read", what));
+    while ($realtime < end_time && !released) begin
+      port_access(1'b0, AddrPwrStatus, 64'd0, value, status, cycles);
+      polls++;
+      if (status !== StatusOk || value[PwrReady] !== 1'b0 || value[PwrRelease] !== 1'b0
+          || pwr_iso_ack !== 1'b1) begin
+        report_error($sformatf("switched reset released with sched_clk stopped: PWR_STATUS 0x%02h, status %0d, pwr_iso_ack %b at poll %0d",
+                               value[7:0], status, pwr_iso_ack, polls));
+        released = 1'b1;
+      end
+    end
+    if (!released) begin
+      check_access(1'b1, AddrQueue, queue_data(90, KindPending, 0, 0), StatusOff, 1,
+                   $sformatf("%s: command write at the end", what));
+      check_access(1'b0, queue_addr(90), 64'd0, StatusOff, 2, $sformatf("%s: switched read at the end", what));
+    end
+    $display("%t %s: %s, %0d PWR_STATUS polls over %0.0f ns", $realtime, test_name, what, polls, hold_time);
+  endtask
+
+  // Start sched_clk and see the switched domain come up and serve commands.
+  task automatic expect_power_on(input int queue, input string what);
+    sched_clock_on = 1'b1;
+    wait_ready();
+    write_reg(AddrQueue, queue_data(queue, KindPending, 0, 0));
+    check_reg(queue_addr(queue), 64'h3, 64'h3, $sformatf("%s: queue created after power-on", what));
+  endtask
+
+  // Leave the probe chain at 1, 0, 1 (first stage, second stage, return flop) with sched_clk stopped.
+  // Each hand-driven edge samples the probe, which is high in PROBE and low in ISOLATED.
+  task automatic load_probe_chain();
+    logic probe_bits [3] = '{1'b1, 1'b0, 1'b1};
+    @(negedge reg_clk);
+    pwr_iso_req = 1'b1;
+    wait (pwr_iso_ack === 1'b1);
+    irq_quiet = 1'b1;
+    repeat (8) @(posedge sched_clk);
+    stop_sched_clock();
+    foreach (probe_bits[index]) begin
+      @(negedge reg_clk);
+      pwr_iso_req = !probe_bits[index];
+      repeat (4) @(posedge reg_clk);
+      @(negedge reg_clk);
+      sched_clock_edges(1);
+    end
+    @(negedge reg_clk);
+    pwr_iso_req = 1'b1;
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  // Power the block up with the loaded chain, give sched_clk a few edges, and hold it stopped.
+  task automatic power_up_loaded(input int edges, input int queue);
+    string what = $sformatf("power-up from a loaded probe chain, then %0d sched_clk edges", edges);
+    begin_step(what);
+    load_probe_chain();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    pwr_iso_req = 1'b0;
+    reg_rst_n = 1'b1;
+    repeat (12) @(posedge reg_clk);
+    if (edges > 0) begin
+      @(negedge reg_clk);
+      sched_clock_edges(edges);
+    end
+    expect_no_release(2000.0, what);
+    expect_power_on(queue, what);
+  endtask
+
+  // Power up with the switched registers as they come and sched_clk stopped after a few edges.
+  task automatic start_cold();
+    int seed = 1;
+    int edges;
+    realtime clock_delay;
+    realtime clock_phase;
+
+    void'($value$plusargs("seed=%d", seed));
+    power_seed ^= 32'(seed) * 32'h9E37_79B9;
+    edges = power_draw(3);
+    clock_delay = 50.0 + real'(power_draw(1950));
+    clock_phase = real'(power_draw(1250)) / 1000.0;
+    begin_step($sformatf("power-up with %0d sched_clk edges, then stopped for %0.0f ns, seed %0d", edges,
+                         clock_delay, seed));
+    #1;
+    reg_rst_n = 1'b0;
+    #4;
+    if (core_irq !== 32'd0)
+      report_error($sformatf("core_irq %b with reg_rst_n low and no clock", core_irq));
+    if (scan_out[7:1] !== 7'd0)
+      report_error($sformatf("switched scan_out %b with reg_rst_n low and no clock", scan_out[7:1]));
+    #(5.0 + RegPhase);
+    reg_clock_on = 1'b1;
+    repeat (8) @(posedge reg_clk);
+    checks_on = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (12) @(posedge reg_clk);
+    @(negedge reg_clk);
+    sched_clock_edges(edges);
+    expect_no_release(clock_delay, "cold power-up");
+    #(clock_phase);
+    begin_step("wait for the switched domain");
+    sched_clock_on = 1'b1;
+    wait_ready();
+  endtask
+
   task automatic run_power();
     int cycles;
     int waited;
@@ -1097,7 +1516,7 @@ module gourami_hts_tb;
     int queues[$];
     int tasks[$];
     int lines[$];
-    realtime clock_delays[3] = '{0.0, 20.0, 200.0};
+    realtime clock_delays[4] = '{0.0, 20.0, 200.0, 1000.0};
 
     // convert interrupt lines
     begin_step("interrupt line conversion");
@@ -1153,7 +1572,7 @@ module gourami_hts_tb;
 
     // power on with sched_clk starting late
     foreach (clock_delays[index]) begin
-      begin_step($sformatf("power-on with sched_clk starting %0.0f ns after pwr_iso_req falls",
+      begin_step($sformatf("power-on with sched_clk starting %0.0f ns after the clamps open",
                            clock_delays[index]));
       power_cycle(clock_delays[index]);
       wait_ready();
@@ -1225,6 +1644,12 @@ module gourami_hts_tb;
     lines = '{62};
     check_wiped(queues, tasks, lines);
     prove_dispatch(8, 45, 303, 21);
+
+    // power up from a probe chain that looks like a finished probe
+    power_up_loaded(0, 91);
+    power_up_loaded(1, 92);
+    power_up_loaded(2, 93);
+    check_stale_probe();
   endtask
 
   task automatic run_review();
@@ -1342,6 +1767,8 @@ module gourami_hts_tb;
     join
     wait_ready();
     prove_dispatch(2, 12, 701, 99);
+    check_link_behind_insert();
+    check_error_saturation();
   endtask
 
   // model the scheduling tree
@@ -1905,6 +2332,7 @@ module gourami_hts_tb;
     write_reg(AddrResume, task_data(ListTasks));
     check_reg(queue_addr(ListFirstQueue + 50), queue_value(1'b1, KindReady, 1, ListTasks, ListTasks, 50),
               64'h1FF_FFFF_FFFF, "QUEUE after the RESUME into the queue created again");
+    check_link_cache();
   endtask
 
   // create a ready queue again as pending
@@ -1923,6 +2351,239 @@ module gourami_hts_tb;
     check_reg(task_addr(5), 64'(StateWaiting), 64'h7, "TASK waiting in a queue that was a ready queue");
     check_reg(element_addr(0), 64'd0, 64'h0008_0001, "ELEMENT 0 with only a waiting task");
     check_reg(AddrError, 64'd0, 64'h1, "ERROR at the end");
+  endtask
+
+  // model one list for the link cache cases
+  localparam int CacheFillQueue = 120;
+  localparam int CacheTailQueue = 121;
+  localparam int CacheHeadQueue = 122;
+  localparam int CacheBatch = 8;
+
+  int cache_order[$];
+  int cache_priority[$];
+
+  task automatic cache_create(input int queue, input int task_id, input int task_priority);
+    int position = 0;
+    create_task(task_id, task_priority, queue, 1'b0, 0);
+    while (position < cache_order.size() && cache_priority[position] >= task_priority) position++;
+    cache_order.insert(position, task_id);
+    cache_priority.insert(position, task_priority);
+  endtask
+
+  task automatic check_cache_list(input int queue, input string when);
+    int size = cache_order.size();
+    for (int position = 0; position < size; position++)
+      check_reg(task_addr(cache_order[position]),
+                task_value(StateReady, cache_priority[position], queue,
+                           position + 1 < size ? cache_order[position + 1] : 0, position + 1 < size, queue, 0,
+                           18'(context_of(cache_order[position]))),
+                position + 1 < size ? '1 : 64'hFFFF_FFFF_E007_FFFF,
+                $sformatf("TASK %0d at position %0d of queue %0d %s", cache_order[position], position, queue, when));
+    check_reg(queue_addr(queue), queue_value(1'b1, KindReady, size, cache_order[0], cache_order[size - 1],
+                                             cache_priority[0]),
+              64'h1FF_FFFF_FFFF, $sformatf("QUEUE %0d %s", queue, when));
+  endtask
+
+  // Time a batch of inserts into one queue, from the first acknowledge to that of a read behind them.
+  task automatic time_inserts(input int queue, input int first_task, input int priorities[$],
+                              output longint cycles);
+    logic [63:0] value;
+    longint start = 0;
+    settle(20);
+    foreach (priorities[index]) begin
+      cache_create(queue, first_task + index, priorities[index]);
+      if (index == 0) start = last_ack_sched_edge;
+    end
+    read_reg(queue_addr(queue), value);
+    cycles = last_ack_sched_edge - start;
+  endtask
+
+  task automatic check_link_cache();
+    int priorities[$];
+    int slots;
+    longint head_cycles;
+    longint tail_cycles;
+
+    // Remove the head, which drops the queue's way, so that the next insert fills the way hop by hop.
+    begin_step("inserts into link cache entries filled by a walk");
+    write_reg(AddrQueue, queue_data(CacheFillQueue, KindReady, 124, 0));
+    cache_order.delete();
+    cache_priority.delete();
+    for (int index = 0; index < 8; index++) cache_create(CacheFillQueue, 901 + index, 200 - 20 * index);
+    write_reg(AddrSuspend, task_data(901));
+    cache_order.delete(0);
+    cache_priority.delete(0);
+    cache_create(CacheFillQueue, 909, 50);
+    check_cache_list(CacheFillQueue, "after the walk that filled the way");
+    cache_create(CacheFillQueue, 910, 150);
+    cache_create(CacheFillQueue, 911, 130);
+    cache_create(CacheFillQueue, 912, 170);
+    check_cache_list(CacheFillQueue, "after inserts that land among the filled entries");
+    write_reg(AddrResume, task_data(901));
+    cache_order.push_front(901);
+    cache_priority.push_front(200);
+    check_cache_list(CacheFillQueue, "after the RESUME of the head");
+
+    // The model counts two link slots for a head insert, which never uses the cache. A tail insert
+    // behind n tasks reads the n - 4 entries that the cache does not hold and writes two, so the
+    // model counts n - 2 slots, against n + 2 with no cache way.
+    begin_step("link bank slots of tail inserts behind the cached entries");
+    write_reg(AddrQueue, queue_data(CacheHeadQueue, KindReady, 124, 1));
+    cache_order.delete();
+    cache_priority.delete();
+    cache_create(CacheHeadQueue, 940, 5);
+    priorities.delete();
+    for (int index = 0; index < CacheBatch; index++) priorities.push_back(10 + 10 * index);
+    time_inserts(CacheHeadQueue, 941, priorities, head_cycles);
+    check_cache_list(CacheHeadQueue, "after the head inserts");
+
+    write_reg(AddrQueue, queue_data(CacheTailQueue, KindReady, 124, 2));
+    cache_order.delete();
+    cache_priority.delete();
+    for (int index = 0; index < 16; index++) cache_create(CacheTailQueue, 950 + index, 250 - 10 * index);
+    priorities.delete();
+    slots = 0;
+    for (int index = 0; index < CacheBatch; index++) begin
+      priorities.push_back(90 - 10 * index);
+      slots += (16 + index - 2) - 2;
+    end
+    time_inserts(CacheTailQueue, 966, priorities, tail_cycles);
+    check_cache_list(CacheTailQueue, "after the tail inserts");
+    $display("%t %s: %0d tail inserts took %0d sched_clk cycles more than %0d head inserts, model %0d link slots more",
+             $realtime, test_name, CacheBatch, tail_cycles - head_cycles, CacheBatch, slots);
+    if (tail_cycles - head_cycles > longint'(slots + CacheBatch))
+      report_error($sformatf("tail inserts took %0d sched_clk cycles more than head inserts, bound %0d",
+                             tail_cycles - head_cycles, slots + CacheBatch));
+
+    // Nine queues of four tasks each evict the oldest way, so that a way is allocated again with entries
+    // of another queue in it.
+    begin_step("link cache ways allocated again after an eviction");
+    for (int queue = 0; queue < 9; queue++) begin
+      write_reg(AddrQueue, queue_data(123 + queue, KindReady, 124, 3));
+      for (int index = 0; index < 4; index++)
+        create_task(974 + 4 * queue + index, 200 - 50 * index, 123 + queue, 1'b0, 0);
+    end
+    for (int queue = 0; queue < 9; queue++) begin
+      cache_order.delete();
+      cache_priority.delete();
+      for (int index = 0; index < 4; index++) begin
+        cache_order.push_back(974 + 4 * queue + index);
+        cache_priority.push_back(200 - 50 * index);
+      end
+      check_cache_list(123 + queue, "after the evictions");
+    end
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR after the link cache cases");
+  endtask
+
+  // Issue a NODE_LINK right behind an insert that makes the node eligible.
+  task automatic check_link_behind_insert();
+    logic [63:0] link;
+    int waited;
+
+    begin_step("NODE_LINK behind an insert into its subtree");
+    write_reg(AddrClass, class_data(16, 2));
+    set_node(20, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, node_child(21)), 56'd0);
+    set_node(21, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, queue_child(140)), 56'd0);
+    write_reg(AddrNodeLink, node_link_data(20, 0, 0, 1'b1, 2));
+    write_reg(AddrQueue, queue_data(140, KindReady, 21, 0));
+    settle(20);
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR before the NODE_LINK");
+
+    // The ready task makes node 21 eligible in command order, so the link must fail.
+    link = node_link_data(21, 20, 0, 1'b0, 0);
+    create_task(720, 60, 140, 1'b0, 0);
+    write_reg(AddrNodeLink, link);
+    settle(20);
+    check_reg(AddrError, {link[31:0], 16'd1, 5'd0, 6'h05, 4'd3, 1'b1}, '1, "ERROR after the NODE_LINK behind the insert");
+    check_irq(32'h0, "with the node left out of the tree");
+    check_reg(element_addr(16), element_value(1'b0, 0, 0, 1'b0, 0, 2), 64'h3FFF_FFFF, "ELEMENT 16 with no candidate");
+
+    // Empty the queue, link the node and insert again.
+    write_reg(AddrDelete, task_data(720));
+    write_reg(AddrNodeLink, link);
+    create_task(721, 70, 140, 1'b0, 0);
+    wait_irq(16, waited);
+    check_irq(32'h1 << 16, "after the insert below the linked node");
+    fetch_task(16, 721, 70);
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR after the link of an empty subtree");
+    write_reg(AddrDelete, task_data(721));
+    settle(20);
+  endtask
+
+  // Saturate the ERROR count with real failing commands, because the bench has no access to the counter.
+  task automatic check_error_saturation();
+    localparam int Failures = 65537;
+    logic [63:0] first;
+
+    begin_step("ERROR count saturates at 0xFFFF");
+    settle(20);
+    check_reg(AddrError, 64'd0, '1, "ERROR before the failing commands");
+    first = task_data(777);
+    write_reg(AddrSuspend, first);
+    for (int index = 1; index < Failures; index++) begin
+      write_reg(AddrPriority, {48'd0, 8'(index), 3'd0, 5'd31});
+      if (index % 16384 == 0) $display("%t %s: %0d failing commands", $realtime, test_name, index + 1);
+    end
+    settle(20);
+    check_reg(AddrError, {first[31:0], 16'hFFFF, 5'd0, 6'h01, 4'd1, 1'b1}, '1,
+              $sformatf("ERROR after %0d failing commands", Failures));
+    check_reg(AddrError, 64'd0, '1, "ERROR read again");
+    write_reg(AddrPriority, {48'd0, 8'd9, 3'd0, 5'd30});
+    write_reg(AddrSuspend, first);
+    settle(20);
+    check_reg(AddrError, {32'h0000_091E, 16'd2, 5'd0, 6'h09, 4'd4, 1'b1}, '1, "ERROR counting again after the read");
+    check_reg(AddrError, 64'd0, '1, "ERROR at the end");
+  endtask
+
+  // Start sched_clk in the cycle in which pwr_iso_req falls, and count reg_clk cycles to the fall of pwr_iso_ack.
+  task automatic time_power_on(output int cycles);
+    @(negedge reg_clk);
+    pwr_iso_req = 1'b0;
+    sched_clock_on = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge reg_sample);
+      cycles++;
+      if (cycles > ReadyLimit) fail_now("pwr_iso_ack did not fall after a power-on");
+    end while (pwr_iso_ack !== 1'b0);
+  endtask
+
+  // Stop sched_clk while the probe is in flight, so that the stopped domain holds its probe return high
+  // through the next isolation. Only the echo clamp keeps that stale value from the sequencer.
+  task automatic check_stale_probe();
+    int cycles;
+    int normal_cycles;
+    int stale_cycles;
+
+    begin_step("power-on after a clean stop of sched_clk");
+    irq_quiet = 1'b1;
+    set_isolation(1'b1, cycles);
+    repeat (10) @(posedge reg_clk);
+    sched_clock_on = 1'b0;
+    repeat (10) @(posedge reg_clk);
+    time_power_on(normal_cycles);
+    wait_ready();
+
+    for (int stop = 1; stop <= 6; stop++) begin
+      begin_step($sformatf("power-on after sched_clk stopped %0d reg_clk cycles into the probe", stop));
+      set_isolation(1'b1, cycles);
+      repeat (10) @(posedge reg_clk);
+      @(negedge reg_clk);
+      pwr_iso_req = 1'b0;
+      repeat (stop) @(negedge reg_clk);
+      sched_clock_on = 1'b0;
+      pwr_iso_req = 1'b1;
+      repeat (10) @(posedge reg_clk);
+      time_power_on(stale_cycles);
+      $display("%t %s: pwr_iso_ack fell after %0d reg_clk cycles, %0d after a clean stop", $realtime,
+               test_name, stale_cycles, normal_cycles);
+      if (stale_cycles < normal_cycles)
+        report_error($sformatf("power-on took %0d reg_clk cycles with a stale probe return, %0d after a clean stop",
+                               stale_cycles, normal_cycles));
+      wait_ready();
+    end
+    check_reg(AddrPwrStatus, 64'h11, 64'h1F, "PWR_STATUS after the power-ons");
+    irq_quiet = 1'b0;
   endtask
 
   // run the selected test
@@ -1956,7 +2617,8 @@ module gourami_hts_tb;
     $display("%t %s: sched_clk period %0.3f ns, reg_clk period %0.3f ns", $realtime, test_name,
              sched_period, RegPeriod);
 
-    start_block();
+    if (test_name == "power") start_cold();
+    else start_block();
     case (test_name)
       "workload": run_workload();
       "vectors": run_vectors();
