@@ -242,7 +242,11 @@ Found later
        fails with error 3.
      - The decoder holds ``NODE_LINK`` and ``NODE_SET`` until no walk is
        active.
-     - found by reading the RTL; no directed test yet
+     - ``+test=review``: a ``NODE_LINK`` directly behind an insert into its
+       subtree, and directly behind the ``DELETE`` that empties it, checked
+       against the model. A trace build, not committed, showed the command
+       held one cycle behind the walk; the bench cannot assert the overlap
+       from the ports. With the hold removed, the second case fails.
    * - LF-3
      - low
      - The tree's event-buffer assertion fires at the first ``sched_clk``
@@ -262,9 +266,11 @@ Found later
        sequencer's reset hold alone, so it enters reset only after the port
        answers OFF. The interface gives the answer at each ``reg_clk`` edge
        after the fall.
-     - ``+test=sched_reset``: falls at phases across a ``reg_clk`` period in
-       mid-traffic, short pulses, accesses right after the reset, and a
-       check that the port outputs stay steady between edges
+     - ``+test=sched_reset``: falls at 11 phases across a ``reg_clk``
+       period in mid-traffic, pulses of one cycle and of 0.3 ns, accesses in
+       the first cycle after the reset, and a check that the port outputs
+       stay steady between edges. The frozen RTL fails it (OFF at edges 1
+       and 2, outputs moving inside the cycle).
    * - LF-5
      - medium
      - The probe that gates the release returns 1 then 0, which a probe
@@ -275,7 +281,8 @@ Found later
        fourth return must have been carried by ``sched_clk``.
      - ``+test=power`` with the path starting at 1, 0, 1 and ``sched_clk``
        stopped, or giving one or two edges; ``make sim-powerup`` from random
-       register values for 20 seeds
+       register values for 20 seeds. The frozen RTL releases after one edge
+       and fails every seed.
    * - LF-6
      - high
      - Repair buffers on three clamp-enable nets (65 of 111 main clamps),
@@ -296,3 +303,18 @@ Found later
        buffers, and reached 50.8% after the ``reg_clk`` tree and hold repair.
      - The port buffers are counted and the strip is sized at 46%.
      - ``make check-floorplan-routed``, which found it
+   * - LF-8
+     - low
+     - Four mutants survived the bench: the echo clamp held open while
+       isolated, a link cache entry written to every position, a cache way
+       never allocated, and a commit without a candidate. The saturation of
+       the ``ERROR`` count at 0xFFFF was never simulated.
+     - Tests only, from the ports, since the bench may not reach inside the
+       design. ``+test=power`` stops ``sched_clk`` with the probe in flight
+       and checks that the next power-up is not shortened, which catches
+       the echo clamp mutant. ``+test=lists`` adds inserts among entries
+       that a walk has just filled and a forced eviction, and
+       ``+test=review`` saturates the count with 65,537 failing commands.
+     - The three other mutants still survive (see the README). Each changes
+       only timing or the cache's internal state at these tests, and none
+       was proved equivalent.
