@@ -221,9 +221,18 @@ signoff: gds handoff
 	        check-supplies check-vt check-upf || status=1; \
 	    echo "signoff: exit $$status"; exit $$status
 
+# Pictures of the static drop on each supply, from the sign-off run's voltages
+IR_MAP_DIR ?= build/$(DESIGN)/ir
+ir-maps: scripts/ir_map.py
+	@mkdir -p $(IR_MAP_DIR)
+	@for net in VDD VDD_SW VSS; do \
+	    python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir/$$net.voltage.csv --nominal 0.7 --die 272.16 136.08 --um-per-pixel 0.5 \
+	        $$( [ $$net = VSS ] && echo --ground ) --out $(IR_MAP_DIR)/ir_$$net.png || exit 1; \
+	done
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 .PHONY: floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-floorplan-routed \
     check-supplies image \
-    image-routed report-timing check-vt ci-layout signoff clean-layout
+    image-routed report-timing check-vt ci-layout signoff ir-maps clean-layout

@@ -153,27 +153,30 @@ on every signal port next to its west-edge pin, so these buffers are counted in
 the strip. The ``reg_clk`` tree and hold repair add cells there after
 placement, which the sizing cannot count, and the 4 points left below the limit
 take them. Sized at 50% without the port buffers, the strip of 11.83 um reached
-50.8% after routing.
+50.8% after routing. The figures below are those of the layout of commit
+``6e92504`` (``make check-floorplan`` and ``make check-floorplan-routed``).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - ``hts_aon`` cells and the 64 top cells
-     - 628.4 um2
+   * - ``hts_aon`` cells
+     - 628.6 um2
    * - With scan growth, 8% repair, end caps and 264 port buffers
-     - 814.7 um2
+     - 815.0 um2
    * - Width at 46% over 133.92 um
      - 13.23 um (245 sites)
    * - Density after placement
-     - 43.9%
+     - 44.1%
    * - Density after routing
-     - 45.7%
+     - 46.0%
 
-Synthesis leaves 64 inverters at the top, outside both units, which drive
-``core_irq`` from its clamps. The floorplan gives them to the strip, and repair
-buffers are given a domain before each detailed placement, by one rule. A cell
+Synthesis can leave cells at the top, outside both units, such as the 64
+inverters that drove ``core_irq`` from its clamps in the netlist of the frozen
+RTL (the netlist of the final RTL has none). The floorplan gives such cells a
+domain, and repair buffers are given one before each detailed placement, by
+one rule. A cell
 outside the units that is fed from a port or the always-on domain and feeds a
 port or an always-on input joins the strip, where a clamp's data input (its A
 pin) does not count as an always-on input but its enable (B) does. Every other

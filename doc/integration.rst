@@ -64,8 +64,8 @@ of the views include the block's 5% on-chip variation. Their delay arcs
 (clock to output, and the combinational arcs of the register port) do not, so
 you apply your own derates to the block as to any cell. The views carry the
 clock insertion delay of each clock as ``max_clock_tree_path`` and
-``min_clock_tree_path``. Read on the layout, that is about 350 ps for
-``sched_clk`` and 145 ps for ``reg_clk`` at SS.
+``min_clock_tree_path``. Read on the layout, that is about 370 ps for
+``sched_clk`` and 150 ps for ``reg_clk`` at SS.
 
 ASAP7 has one set of extraction rules for every corner, so the three SPEF files
 carry the same resistances and capacitances. They are written in each corner's
@@ -350,7 +350,7 @@ inverts once for every flip-flop in it.
    * - 0
      - ``reg_clk``
      - always on
-     - 1,115
+     - 1,117
    * - 1 to 7
      - ``sched_clk``
      - switched
