@@ -155,9 +155,12 @@ functional operation, because ``test_mode`` holds every clamp open.
 Resets
 ------
 
-Both reset inputs are active low and asynchronous. Each passes a two-stage
-synchronizer in the domain it resets, so the clock of that domain must run
-for the reset to be released.
+Both reset inputs are active low and asynchronous. ``reg_rst_n`` passes a
+two-stage ``reg_clk`` synchronizer. ``sched_rst_n`` is latched in the always-on
+unit and read through a ``reg_clk`` synchronizer, and the sequencer then
+resets the scheduler through a ``sched_clk`` synchronizer. So ``reg_clk`` must
+run for either reset to act, and ``sched_clk`` for the scheduler to leave
+reset.
 
 .. list-table::
    :header-rows: 1
