@@ -5,8 +5,8 @@ Each row is a run that decided something. Slack is at SS with OCV and the
 locked uncertainties; before the clock trees the clocks are ideal and the
 parasitics are placement estimates. Area is standard-cell area without the
 SRAMs (5,311 um2 in the layout). A record of each run is in the file named in
-the last column. ``signoff.csv`` is not written yet, because the only
-complete whole sign-off run judged a netlist older than the frozen RTL.
+the last column. ``signoff.csv`` holds the figures of the whole run with
+``--record`` (``09_signoff_record.rst``), which later runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,53 @@ complete whole sign-off run judged a netlist older than the frozen RTL.
      - 0 beyond stock markers in 79 windows
      - 14,676
      - ``06_signoff_full.rst``
+   * - hand-off views and power intent check
+     - layout of ``4d1a718``
+     - views from ``8_final``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``07_handoff_views.rst``
+   * - rebuild of the frozen design, whole sign-off stopped after 21 checks
+     - ``4d1a718``
+     - GDS; strip at 50.8%, 35 unclamped signals
+     - passed (slack 63 of 63)
+     - 0
+     - passed
+     - 0
+     - not run
+     - about 14,900
+     - ``08_rebuild_and_fixes.rst``
+   * - slack and electrical on the RTL with LF-4 and LF-5
+     - ``159985b``
+     - GDS; 20 scan-enable pins over the slew limit
+     - +17.4 (func SS)
+     - 0
+     - +10.8 (func FF)
+     - 0
+     - not run
+     - about 14,900
+     - ``08_rebuild_and_fixes.rst``
+   * - slack and electrical with the test inputs free in repair
+     - ``621e4c0``
+     - GDS, no slew over the limit
+     - +17.4 (func SS)
+     - 0
+     - +10.8 (func FF)
+     - 0
+     - not run
+     - about 14,900
+     - ``08_rebuild_and_fixes.rst``
+   * - CI, placement
+     - ``6e92504``
+     - detailed placement, CI PASS in 20 min
+     - +11.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,512 at synthesis
+     - ``09_signoff_record.rst``
