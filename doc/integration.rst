@@ -10,9 +10,8 @@ both supplies run at the same voltage. This document tells you how to place,
 supply, clock, reset and test the block. The ports and registers are specified
 in the interface document.
 
-Figures marked as read on the layout were read on the routed layout of commit
-``4d1a718`` (the frozen RTL) before sign-off. The signed-off layout will replace
-them.
+Figures marked as read on the layout were read on the signed-off layout of
+commit ``6e92504`` (``runs/09_signoff_record.rst``).
 
 Views
 -----

@@ -151,3 +151,13 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - not run
      - 12,512 at synthesis
      - ``09_signoff_record.rst``
+   * - whole sign-off with the record
+     - ``6e92504``, ``make signoff`` on a clean clone
+     - SIGNOFF PASS, 28 checks
+     - +17.4 (func SS), +39.8 ``sched_clk``
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - 14,735
+     - ``09_signoff_record.rst``

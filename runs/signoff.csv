@@ -1,0 +1,21 @@
+name,figure,value
+gourami_hts,bench_cycles,5630
+gourami_hts,bench_insert_interval_cycles,3.7
+gourami_hts,bench_port_cycles_per_write,1
+gourami_hts,bench_signal_latency_excess_cycles,10
+gourami_hts,bench_storm_end_ns,1591.6
+gourami_hts,bench_storm_start_ns,1226.6
+gourami_hts,cell_area_um2,14735
+gourami_hts,core_area_um2,36158.4
+gourami_hts,die_area_um2,37035.5
+gourami_hts,die_aspect,2
+gourami_hts,excepted_endpoints,10966
+gourami_hts,exceptions,31
+gourami_hts,hold_slack_ns,0.01075
+gourami_hts,max_delays_ns,11.25
+gourami_hts,period_ns,1.25
+gourami_hts,power_mw,55.5304
+gourami_hts,setup_slack_ns,0.017439
+gourami_hts,synth_cells,91581
+gourami_hts,timed_endpoints,108913
+gourami_hts,wire_length_um,669848
