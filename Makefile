@@ -161,6 +161,9 @@ $(LAYOUT_DIR)/reports/check_floorplan_%.rpt: $(LAYOUT_DIR)/%.sums scripts/check_
 # Views for the chip's integration
 include flow/handoff.mk
 
+# Faults that the sign-off plants in a copy
+include tests/cases/faults/faults.mk
+
 # Pictures of the placed and routed design, drawn by the open tool from the DEF
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/5_place.sums scripts/layout_image.tcl | $(LAYOUT_DIR)/5_place.odb
 	@mkdir -p $(@D)

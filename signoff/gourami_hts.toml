@@ -200,3 +200,51 @@ sources.VSS = [
   ["M9", 175, 125], ["M9", 169, 119], ["M9", 181, 119], ["M9", 169, 131], ["M9", 181, 131],
   ["M9", 225, 75], ["M9", 219, 69], ["M9", 231, 69], ["M9", 219, 81], ["M9", 231, 81],
 ]
+
+# Faults that the project's own checks must catch, planted at a release
+
+[[fault]]
+name = "clamp_enable_cut"
+patch = "tests/cases/faults/clamp_enable_cut.patch"
+command = "make sim-poweroff"
+says = "POWER-OFF FAIL"
+release = true
+
+[[fault]]
+name = "clamp_enable_cut_netlist"
+build = "make fault-cut-clamp"
+command = "make built-sim-poweroff-netlist"
+says = "POWER-OFF FAIL"
+needs = ["build/gourami_hts/layout/8_final.v", "build/gourami_hts/layout/8_final.def"]
+release = true
+
+[[fault]]
+name = "clamp_bypassed"
+build = "make fault-bypass-clamp"
+command = "make built-check-upf"
+says = "power intent rules broken"
+needs = ["build/gourami_hts/layout/8_final.odb"]
+release = true
+
+[[fault]]
+name = "scan_chain_broken"
+build = "make fault-break-chain"
+command = "make built-sim-scan"
+says = "scan_tb: FAIL"
+needs = ["build/gourami_hts/layout/8_final.v", "build/gourami_hts/layout/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "pin_off_west_edge"
+build = "make fault-move-pin"
+command = "make built-check-floorplan"
+says = "floorplan rules broken"
+needs = ["build/gourami_hts/layout/5_place.odb"]
+release = true
+
+[[fault]]
+name = "irq_reset_lost"
+patch = "tests/cases/faults/irq_reset_lost.patch"
+command = "make sim-reset"
+says = "RESET FAIL"
+release = true
