@@ -1768,6 +1768,7 @@ module gourami_hts_tb;
     wait_ready();
     prove_dispatch(2, 12, 701, 99);
     check_link_behind_insert();
+    check_signal_after_empty_fetch();
     check_error_saturation();
   endtask
 
@@ -2333,6 +2334,7 @@ module gourami_hts_tb;
     check_reg(queue_addr(ListFirstQueue + 50), queue_value(1'b1, KindReady, 1, ListTasks, ListTasks, 50),
               64'h1FF_FFFF_FFFF, "QUEUE after the RESUME into the queue created again");
     check_link_cache();
+    check_cache_ways();
   endtask
 
   // create a ready queue again as pending
@@ -2475,6 +2477,74 @@ module gourami_hts_tb;
     check_reg(AddrError, 64'd0, 64'h1, "ERROR after the link cache cases");
   endtask
 
+  // Eight queues walked in turn stay in the eight ways of the link cache, so that every tail insert
+  // skips the four cached reads. The bound is that of the tail inserts above: the model's link slots
+  // with the cache (specification, The hop loop) and a cycle an insert.
+  localparam int WayHeadQueue = 199;
+  localparam int WayFirstQueue = 200;
+  localparam int WayLength = 12;
+
+  task automatic check_cache_ways();
+    int priorities[$];
+    int slots;
+    int queue;
+    int first_task;
+    longint head_cycles;
+    longint tail_cycles;
+
+    begin_step("clean block for the link cache ways");
+    @(negedge sched_clk);
+    #(sched_period / 4.0);
+    pulse_sched_reset(4 * sched_period);
+    await_recovery();
+
+    begin_step("link bank slots of head inserts after a reset");
+    write_reg(AddrQueue, queue_data(WayHeadQueue, KindReady, 124, 0));
+    cache_order.delete();
+    cache_priority.delete();
+    cache_create(WayHeadQueue, 0, 5);
+    priorities.delete();
+    for (int index = 0; index < CacheBatch; index++) priorities.push_back(10 + 10 * index);
+    time_inserts(WayHeadQueue, 1, priorities, head_cycles);
+    check_cache_list(WayHeadQueue, "after the head inserts");
+
+    // fill eight queues, each last walked at a position past the cached entries
+    begin_step("eight queues for the eight link cache ways");
+    for (int offset = 0; offset < 8; offset++) begin
+      queue = WayFirstQueue + offset;
+      write_reg(AddrQueue, queue_data(queue, KindReady, 124, offset));
+      for (int index = 0; index < WayLength; index++)
+        create_task(100 + 32 * offset + index, 250 - 10 * index, queue, 1'b0, 0);
+    end
+
+    // time a batch of tail inserts into each queue in the order of their last walks
+    for (int offset = 0; offset < 8; offset++) begin
+      queue = WayFirstQueue + offset;
+      first_task = 100 + 32 * offset;
+      begin_step($sformatf("tail inserts into queue %0d, one of eight cached queues", queue));
+      cache_order.delete();
+      cache_priority.delete();
+      for (int index = 0; index < WayLength; index++) begin
+        cache_order.push_back(first_task + index);
+        cache_priority.push_back(250 - 10 * index);
+      end
+      priorities.delete();
+      slots = 0;
+      for (int index = 0; index < CacheBatch; index++) begin
+        priorities.push_back(130 - 10 * index);
+        slots += (WayLength + index - 2) - 2;
+      end
+      time_inserts(queue, first_task + WayLength, priorities, tail_cycles);
+      check_cache_list(queue, "after the tail inserts");
+      $display("%t %s: %0d tail inserts into queue %0d took %0d sched_clk cycles more than %0d head inserts, model %0d link slots more",
+               $realtime, test_name, CacheBatch, queue, tail_cycles - head_cycles, CacheBatch, slots);
+      if (tail_cycles - head_cycles > longint'(slots + CacheBatch))
+        report_error($sformatf("tail inserts into queue %0d took %0d sched_clk cycles more than head inserts, bound %0d",
+                               queue, tail_cycles - head_cycles, slots + CacheBatch));
+    end
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR after the inserts into eight cached queues");
+  endtask
+
   // Issue a NODE_LINK right behind an insert that makes the node eligible.
   task automatic check_link_behind_insert();
     logic [63:0] link;
@@ -2508,6 +2578,71 @@ module gourami_hts_tb;
     check_reg(AddrError, 64'd0, 64'h1, "ERROR after the link of an empty subtree");
     write_reg(AddrDelete, task_data(721));
     settle(20);
+  endtask
+
+  // Leave element 24 a promise while the only ready task of its class sits five node levels down, so
+  // that its FETCH finds no candidate after a walk of four node reads. A SIGNAL written right behind
+  // the FETCH enters a block with no operation left, so the latency bound holds for it.
+  task automatic check_signal_after_empty_fetch();
+    logic [63:0] value;
+    longint ack_edge;
+    int excess;
+    int waited;
+
+    begin_step("promise whose class keeps a task only below four node levels");
+
+    // chain five node levels in class 1
+    set_node(30, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, node_child(31)), 56'd0);
+    set_node(31, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, node_child(32)), 56'd0);
+    set_node(32, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, node_child(33)), 56'd0);
+    set_node(33, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, node_child(34), queue_child(150)), 56'd0);
+    set_node(34, node_payload(PolicyFixed, 16'd0, 9'd0, 9'd0, 9'd0, queue_child(151)), 56'd0);
+    write_reg(AddrNodeLink, node_link_data(30, 0, 0, 1'b1, 1));
+    write_reg(AddrNodeLink, node_link_data(31, 30, 0, 1'b0, 1));
+    write_reg(AddrNodeLink, node_link_data(32, 31, 0, 1'b0, 1));
+    write_reg(AddrNodeLink, node_link_data(33, 32, 0, 1'b0, 1));
+    write_reg(AddrNodeLink, node_link_data(34, 33, 1, 1'b0, 1));
+    write_reg(AddrQueue, queue_data(150, KindReady, 33, 0));
+    write_reg(AddrQueue, queue_data(151, KindReady, 34, 0));
+    write_reg(AddrQueue, queue_data(152, KindPending, 0, 0));
+    write_reg(AddrClass, class_data(24, 1));
+
+    // promise the fourth-level task, then suspend it
+    create_task(730, 80, 151, 1'b0, 0);
+    create_task(731, 60, 12, 1'b1, 152);
+    create_task(732, 90, 150, 1'b0, 0);
+    wait_irq(24, waited);
+    write_reg(AddrSuspend, task_data(732));
+    settle(20);
+    check_irq(32'd1 << 24, "with the promised task suspended");
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR after the five-level chain");
+
+    // time a signal into class 0 from the write right behind the FETCH
+    begin_step("signal written right behind a FETCH that found no candidate");
+    read_reg(fetch_addr(24), value);
+    if (value[0] !== 1'b0) report_error($sformatf("FETCH of element 24 read 0x%016h, expected valid 0", value));
+    write_reg(AddrSignal, signal_data(152));
+    ack_edge = last_ack_sched_edge;
+    wait_irq(0, waited);
+    if (waited > IrqWaitLimit) return;
+    excess = int'(sched_edges - ack_edge) - 3;
+    $display("%t %s: signal behind the FETCH raised core_irq[0] after %0d sched_clk edges, 0 hops, excess %0d",
+             $realtime, test_name, sched_edges - ack_edge, excess);
+    if (excess > LatencyExcessBound)
+      report_error($sformatf("signal latency excess %0d cycles behind a FETCH with no candidate, bound %0d",
+                             excess, LatencyExcessBound));
+    if (core_irq !== 32'h1)
+      report_error($sformatf("core_irq 0x%08h after the signal, expected only element 0", core_irq));
+    fetch_task(0, 731, 60);
+
+    // clear the tasks and return element 24
+    write_reg(AddrDelete, task_data(731));
+    write_reg(AddrDelete, task_data(730));
+    write_reg(AddrDelete, task_data(732));
+    write_reg(AddrClass, class_data(24, 0));
+    settle(20);
+    check_irq(32'h0, "after the tasks of the five-level chain were deleted");
+    check_reg(AddrError, 64'd0, 64'h1, "ERROR after the signal behind the FETCH");
   endtask
 
   // Saturate the ERROR count with real failing commands, because the bench has no access to the counter.
