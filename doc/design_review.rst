@@ -315,6 +315,46 @@ Found later
        the echo clamp mutant. ``+test=lists`` adds inserts among entries
        that a walk has just filled and a forced eviction, and
        ``+test=review`` saturates the count with 65,537 failing commands.
-     - The three other mutants still survive (see the README). Each changes
-       only timing or the cache's internal state at these tests, and none
-       was proved equivalent.
+     - A second attempt on the other three times each against a bound of
+       the specification. ``+test=lists`` fills eight queues and times
+       tail inserts into each in the order of their last walks, against the
+       link slots of the hop loop with the cache plus a cycle an insert (92
+       cycles more than the head inserts on every queue). With the way-4
+       comparator of the victim select stuck at 0 (mutant 102, way 4 never
+       allocated) the first queue takes 124 against a bound of 100, so 102
+       is caught. ``+test=review`` adds a ``FETCH`` that finds no candidate
+       after a four-node walk, with a ``SIGNAL`` written right behind it and
+       held to the 12-cycle latency bound (excess 7).
+
+       Mutants 96 and 108 still survive and are listed in the README.
+       Mutant 96 (``hts_link_cache.sv`` line 175, the position-3 compare of
+       a fill stuck at 1) writes slot 3 of a way at every fill. A walk reads
+       slot 3 only when the way's count is 4, and the count reaches 4 only
+       by a fill at position 3 or an insert at positions 0 to 3 with the
+       count at 3, both of which write slot 3 correctly in the same cycle.
+       The extra writes happen only while the count is 3 or less, so they
+       are overwritten before any read, and no port can show them.
+       Mutant 108 (``hts_cmd.sv`` line 769, ``fetch_ok && lookup_nonempty``
+       stuck at 1) raises a commit of depth 0 after a ``FETCH`` that found
+       no candidate. It writes no pointer or credit and holds the tree
+       walker for 4 cycles while the fetched class is walked again, which
+       again finds nothing. A command from the port reaches the decoder
+       after that window closes (cycle 1681 against a window of 1672 to 1676
+       in a trace build, not committed), so the ``SIGNAL`` above is not
+       delayed. Only a peripheral line's ``SIGNAL`` queued behind the
+       ``FETCH`` can fall in the window. It came 3 cycles later on the
+       mutant in one trial, but the interface bounds latency only without
+       contention and gives no cycle count from a line to the command queue,
+       so the bench has no bound to hold it to. Neither mutant was proved
+       equivalent.
+   * - LF-9
+     - low
+     - The specification says that an insert or removal below position 4
+       drops the queue's link cache entry. The RTL shifts the cached entries
+       on an insert below position 4 and keeps the way. The reference model
+       follows the specification.
+     - Not changed: the RTL is frozen. The cache holds copies of bank
+       entries, so by reading the difference changes only how many bank
+       reads a later walk makes. The bench's timed inserts are all at
+       position 4 or later, so their bounds do not depend on it.
+     - Found by reading the RTL for mutant 96
