@@ -161,3 +161,13 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 14,735
      - ``09_signoff_record.rst``
+   * - release run, six faults planted
+     - ``e3c7837``, ``make signoff`` on a clean clone with ``--release``
+     - SIGNOFF PASS, 29 checks; own checks pass
+     - +17.4 (func SS), +39.8 ``sched_clk``
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - 14,735
+     - ``11_release.rst``
