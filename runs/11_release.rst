@@ -26,8 +26,8 @@ the same commit in 22 minutes.
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS gourami_hts: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-The clone stood outside the folder that holds the locked limits, so the run
-printed ``N/A lock: there is no ../shared/lock, so nothing was compared``.
+The clone stood outside the folder that holds the locked limits, so the
+run's lock check found no lock to compare with and read N/A.
 ``signoff run signoff/gourami_hts.toml --only lock`` in a clean clone of the
 same commit beside the lock gave ``PASS lock 2 of 2 items passed``, and
 ``signoff lock`` gave ``LOCK PASS``. The lock check is therefore not part of
