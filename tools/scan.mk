@@ -1,9 +1,9 @@
 # Scan shift simulation
 
-LAYOUT_DIR ?= build/$(DESIGN_TOP)/layout
+LAYOUT_DIR ?= build/$(LEVEL)/layout
 SCAN_NETLIST ?= $(LAYOUT_DIR)/4_stitch.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/reports/scan_chains.txt
-SCAN_SIM_DIR ?= build/$(DESIGN_TOP)/scan_sim
+SCAN_SIM_DIR ?= build/$(LEVEL)/scan_sim
 SCAN_SEED ?= 1
 SCAN_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_MACRO_MODELS = $(foreach macro,$(DESIGN_MACROS),rtl/macros/$(macro).sv)

@@ -1,6 +1,6 @@
 # Four-state simulations of the RTL
 
-SIM_DIR ?= build/$(DESIGN_TOP)/sim
+SIM_DIR ?= build/$(LEVEL)/sim
 SIM_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_MACRO_MODELS = $(foreach macro,$(DESIGN_MACROS),rtl/macros/$(macro).sv)
@@ -23,7 +23,7 @@ sim-reset: $(DESIGN_RTL) sim/reset_tb.sv
 # scripts/poweroff_domain.py writes the forces on the switched domain and the clamp checks into the run's folder.
 # On the RTL it reads two elaborations: the nets with every name of each bit, and the hierarchy with its ports.
 POWEROFF_RTL ?= $(DESIGN_RTL)
-POWEROFF_NETLIST ?= build/$(DESIGN_TOP)/layout/8_final.v
+POWEROFF_NETLIST ?= build/$(LEVEL)/layout/8_final.v
 POWEROFF_DEF ?= $(POWEROFF_NETLIST:.v=.def)
 POWEROFF_BENCH = tb/gourami_hts_regs_pkg.sv sim/poweroff_tb.sv
 POWEROFF_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \

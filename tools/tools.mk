@@ -20,6 +20,7 @@ DESIGN_CLOCKS := $(call design_json," ".join(c["port"] for c in d["clocks"]))
 DESIGN_RESETS := $(call design_json," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))
 DESIGN_MACROS := $(call design_json," ".join(d["macros"]))
 DESIGN_SDC := $(call design_json," ".join(d["flow"]["sdc"]))
+LEVEL ?= $(DESIGN_TOP)
 
 # Libraries
 # SS cells in three threshold voltages, the first of which gives the flip-flops.
@@ -30,12 +31,12 @@ SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO 
 SYNTH_MACRO_LIBS = $(foreach macro,$(DESIGN_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 # Synthesis
-SYNTH_DIR ?= build/$(DESIGN_TOP)/synth
+SYNTH_DIR ?= build/$(LEVEL)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC ?= $(firstword $(DESIGN_SDC))
 SYNTH_RTL ?= $(DESIGN_RTL)
 SYNTH_KEEP_MODULES ?= hts_aon hts_core
-SYNTH_INPUTS = $(DESIGN_JSON) $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(SYNTH_RTL) $(wildcard constraints/*.sdc) $(wildcard constraints/$(LEVEL)/*.sdc) tools/synth.tcl tools/tools.mk
 
 # Rebuild only when the content of an input changes
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -52,6 +53,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	   SYNTH_INCLUDES="$(DESIGN_INCLUDES)" SYNTH_DEFINES="$(DESIGN_DEFINES)" SYNTH_RESETS="$(DESIGN_RESETS)" \
 	   SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_VT="$(SYNTH_VT)" \
 	   SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
+	   DESIGN_DIR=$(CURDIR)/constraints \
 	   $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 2>&1; \
 	   echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log | grep -E '^(synth:|ERROR|Warning: \[SDC|Note: \[FLOW-04)' || true
 	@status=$$(cat $(SYNTH_DIR)/synth.status); if [ "$$status" != 0 ] || [ ! -s $@ ]; then \
@@ -68,7 +70,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_SCAN ?= 0
 EQUIV_BUDGET_S ?= 3600
-EQUIV_DIR ?= build/$(DESIGN_TOP)/equiv
+EQUIV_DIR ?= build/$(LEVEL)/equiv
 EQUIV_SCAN_ARGS = $(if $(filter 1,$(EQUIV_SCAN)),--hold scan_en=0 --remove-port scan_out)
 
 equiv: $(EQUIV_NETLIST)
