@@ -4,23 +4,33 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Level: gourami_hts is the 800 MHz grade, gourami_hts_938 the 937.5 MHz grade of the same RTL
+LEVEL ?= gourami_hts
+DESIGN := gourami_hts
+DESIGN_JSON ?= $(if $(filter $(DESIGN),$(LEVEL)),design.json,designs/$(LEVEL).json)
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK) tools/scan.mk tools/sim.mk
 
-DESIGN := gourami_hts
-FLOW_DIR := flow/$(DESIGN)
-LAYOUT_DIR ?= build/$(DESIGN)/layout
+FLOW_DIR := flow/$(LEVEL)
+FLOW_SETUP := $(FLOW_DIR)/setup.tcl
+LAYOUT_DIR ?= build/$(LEVEL)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC ?= constraints/$(DESIGN)_func.sdc
-LAYOUT_IMAGE ?= build/$(DESIGN)/$(DESIGN)_placed.png
-ROUTED_IMAGE ?= build/$(DESIGN)/$(DESIGN)_routed.png
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+LAYOUT_SDC ?= $(firstword $(DESIGN_SDC))
+LAYOUT_SDC_FILES := $(wildcard constraints/*.sdc) $(wildcard constraints/$(LEVEL)/*.sdc)
+LAYOUT_IMAGE ?= build/$(LEVEL)/$(DESIGN)_placed.png
+ROUTED_IMAGE ?= build/$(LEVEL)/$(DESIGN)_routed.png
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 # Settings and procedures that every layout stage reads
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl flow/$(DESIGN).upf $(sort $(wildcard flow/lib/*.tcl))
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)"
+# A grade's setup reads the 800 MHz setup first and changes only what differs.
+FLOW_COMMON := $(sort flow/$(DESIGN)/setup.tcl $(FLOW_SETUP)) flow/$(DESIGN).upf $(sort $(wildcard flow/lib/*.tcl))
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" FLOW_SETUP=$(FLOW_SETUP)
+
+# A stage's script is the level's own where it has one, else the 800 MHz level's
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(1).tcl) flow/$(DESIGN)/$(1).tcl)
 
 # Write a stage's input sums, touching the file only when they change
 define input_sums
@@ -40,24 +50,24 @@ endef
 
 # Floorplan
 $(LAYOUT_DIR)/1_floorplan.sums: $(LAYOUT_NETLIST) FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc))
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,floorplan) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sums
-	$(call run_stage,floorplan,1_floorplan,$(FLOW_DIR)/floorplan.tcl)
+	$(call run_stage,floorplan,1_floorplan,$(call stage_script,floorplan))
 
 # Scan flop swap
 $(LAYOUT_DIR)/2_scan.sums: $(LAYOUT_DIR)/1_floorplan.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,scan) $<)
 
 $(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/2_scan.sums | $(LAYOUT_DIR)/1_floorplan.odb
-	$(call run_stage,scan,2_scan,$(FLOW_DIR)/scan.tcl)
+	$(call run_stage,scan,2_scan,$(call stage_script,scan))
 
 # Power grid
 $(LAYOUT_DIR)/3_grid.sums: $(LAYOUT_DIR)/2_scan.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,pdn) $<)
 
 $(LAYOUT_DIR)/3_grid.odb: $(LAYOUT_DIR)/3_grid.sums | $(LAYOUT_DIR)/2_scan.odb
-	$(call run_stage,grid,3_grid,$(FLOW_DIR)/pdn.tcl)
+	$(call run_stage,grid,3_grid,$(call stage_script,pdn))
 
 # Early grid analysis with estimated currents
 $(LAYOUT_DIR)/reports/ir.rpt: $(LAYOUT_DIR)/3_grid.sums scripts/grid_ir.tcl | $(LAYOUT_DIR)/3_grid.odb
@@ -69,56 +79,56 @@ $(LAYOUT_DIR)/reports/ir.rpt: $(LAYOUT_DIR)/3_grid.sums scripts/grid_ir.tcl | $(
 
 # Global placement
 $(LAYOUT_DIR)/4_global.sums: $(LAYOUT_DIR)/3_grid.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,global_place) $<)
 
 $(LAYOUT_DIR)/4_global.odb: $(LAYOUT_DIR)/4_global.sums | $(LAYOUT_DIR)/3_grid.odb
-	$(call run_stage,global placement,4_global,$(FLOW_DIR)/global_place.tcl)
+	$(call run_stage,global placement,4_global,$(call stage_script,global_place))
 
 # Scan chains, stitched by location
-include $(FLOW_DIR)/stitch.mk
+include flow/$(DESIGN)/stitch.mk
 
 # Repair and detailed placement
 $(LAYOUT_DIR)/5_place.sums: $(LAYOUT_DIR)/4_stitch.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/place.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,place) $<)
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.sums | $(LAYOUT_DIR)/4_stitch.odb
-	$(call run_stage,detailed placement,5_place,$(FLOW_DIR)/place.tcl)
+	$(call run_stage,detailed placement,5_place,$(call stage_script,place))
 
 # Clock trees
 $(LAYOUT_DIR)/6_clock.sums: $(LAYOUT_DIR)/5_place.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/clock.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,clock) $<)
 
 $(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.sums | $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/reports/supplies_5_place.rpt
-	$(call run_stage,clock tree,6_clock,$(FLOW_DIR)/clock.tcl)
+	$(call run_stage,clock tree,6_clock,$(call stage_script,clock))
 
 # Global routing and repair on the routed lengths
 $(LAYOUT_DIR)/7_groute.sums: $(LAYOUT_DIR)/6_clock.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,global_route) $<)
 
 $(LAYOUT_DIR)/7_groute.odb: $(LAYOUT_DIR)/7_groute.sums | $(LAYOUT_DIR)/6_clock.odb $(LAYOUT_DIR)/reports/supplies_6_clock.rpt
-	$(call run_stage,global routing,7_groute,$(FLOW_DIR)/global_route.tcl)
+	$(call run_stage,global routing,7_groute,$(call stage_script,global_route))
 
 # Detailed routing
 $(LAYOUT_DIR)/7_route.sums: $(LAYOUT_DIR)/7_groute.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/route.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,route) $<)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.sums | $(LAYOUT_DIR)/7_groute.odb $(LAYOUT_DIR)/reports/supplies_7_groute.rpt
-	$(call run_stage,detailed routing,7_route,$(FLOW_DIR)/route.tcl)
+	$(call run_stage,detailed routing,7_route,$(call stage_script,route))
 
 # Repair of the last violations on the routed design
 $(LAYOUT_DIR)/7_eco.sums: $(LAYOUT_DIR)/7_route.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,eco) $<)
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sums | $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/reports/supplies_7_route.rpt
-	$(call run_stage,routed repair,7_eco,$(FLOW_DIR)/eco.tcl)
+	$(call run_stage,routed repair,7_eco,$(call stage_script,eco))
 
 # Fill, final database, DEF and netlist
 $(LAYOUT_DIR)/8_final.sums: $(LAYOUT_DIR)/7_eco.sums FORCE
-	$(call input_sums,$(FLOW_COMMON) $(FLOW_DIR)/final.tcl $<)
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,final) $<)
 
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.sums | $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/reports/supplies_7_eco.rpt
 	@rm -f $(LAYOUT_DIR)/8_final.v
-	$(call run_stage,final,8_final,$(FLOW_DIR)/final.tcl)
+	$(call run_stage,final,8_final,$(call stage_script,final))
 	@test -s $(LAYOUT_DIR)/8_final.v
 
 $(LAYOUT_DIR)/8_final.def $(LAYOUT_DIR)/8_final.v: $(LAYOUT_DIR)/8_final.odb ;
@@ -204,6 +214,25 @@ report-timing: $(LAYOUT_DIR)/$(REPORT_STAGE).odb scripts/report_timing.tcl
 	    | tee $(LAYOUT_DIR)/logs/report_timing_$(REPORT_STAGE).log | grep -E '^\[timing\]|^FAIL' \
 	    || { tail -20 $(LAYOUT_DIR)/logs/report_timing_$(REPORT_STAGE).log; exit 1; }
 
+# Slack by path group of a routed layout at each corner, on the parasitics of a sign-off run. GROUPS_NEAR_PS counts
+# the sched_clk endpoints under that slack by unit.
+GROUPS_DB ?= $(LAYOUT_DIR)/8_final.odb
+GROUPS_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+GROUPS_SDC ?= $(LAYOUT_SDC)
+GROUPS_NEAR_PS ?= 0
+GROUPS_DIR ?= build/$(LEVEL)/groups
+report-groups: scripts/report_groups.tcl
+	@mkdir -p $(GROUPS_DIR)
+	@for corner in SS TT FF; do \
+	    echo "path groups at $$corner: log in $(GROUPS_DIR)/groups_$$corner.log"; \
+	    LAYOUT_DIR=$(dir $(GROUPS_DB)) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(GROUPS_SDC)" FLOW_SETUP=$(FLOW_SETUP) \
+	    TIMING_CORNER=$$corner TIMING_DB=$(GROUPS_DB) TIMING_SPEF=$(GROUPS_SPEF_DIR)/$$corner.spef \
+	    TIMING_REPORT=$(GROUPS_DIR)/groups_$$corner.rpt TIMING_NEAR_PS=$(GROUPS_NEAR_PS) \
+	    $(ROUTER) scripts/report_groups.tcl > $(GROUPS_DIR)/groups_$$corner.log 2>&1 \
+	    || { tail -20 $(GROUPS_DIR)/groups_$$corner.log; exit 1; }; \
+	    test -s $(GROUPS_DIR)/groups_$$corner.rpt || exit 1; \
+	done
+
 # Threshold-voltage share of the final layout
 VT_STAGE ?= 8_final
 check-vt: $(LAYOUT_DIR)/$(VT_STAGE).odb scripts/check_vt_share.py
@@ -217,7 +246,7 @@ ci-layout: place ir check-floorplan report-timing
 signoff: gds handoff
 	@echo "sign-off: log in $(SIGNOFF_DIR).log"
 	@mkdir -p $(dir $(SIGNOFF_DIR))
-	@signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; status=$$?; \
+	@signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; status=$$?; \
 	    tail -40 $(SIGNOFF_DIR).log; \
 	    $(MAKE) --no-print-directory --keep-going sim-reset sim-poweroff sim-powerup sim-scan SCAN_NETLIST=$(LAYOUT_DIR)/8_final.v \
 	        sim-poweroff-netlist POWEROFF_NETLIST=$(LAYOUT_DIR)/8_final.v check-floorplan check-floorplan-routed \
@@ -225,7 +254,7 @@ signoff: gds handoff
 	    echo "signoff: exit $$status"; exit $$status
 
 # Pictures of the static drop on each supply, from the sign-off run's voltages
-IR_MAP_DIR ?= build/$(DESIGN)/ir
+IR_MAP_DIR ?= build/$(LEVEL)/ir
 ir-maps: scripts/ir_map.py
 	@mkdir -p $(IR_MAP_DIR)
 	@for net in VDD VDD_SW VSS; do \
@@ -238,4 +267,4 @@ clean-layout:
 
 .PHONY: floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-floorplan-routed \
     check-supplies image \
-    image-routed report-timing check-vt ci-layout signoff ir-maps clean-layout
+    image-routed report-timing report-groups check-vt ci-layout signoff ir-maps clean-layout

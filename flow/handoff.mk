@@ -2,13 +2,18 @@
 
 HANDOFF_DB ?= $(LAYOUT_DIR)/8_final.odb
 HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
-HANDOFF_DIR ?= build/$(DESIGN)/handoff
+HANDOFF_DIR ?= build/$(LEVEL)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func off shift
+HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/sdc_model/$(patsubst constraints/%,%,$(LAYOUT_SDC))
+
+# A mode's constraints are the level's own where it has them, else the 800 MHz level's
+mode_sdc = $(firstword $(wildcard constraints/$(LEVEL)/$(LEVEL)_$(1).sdc) constraints/$(DESIGN)_$(1).sdc)
 HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_ENV = LAYOUT_DIR=$(dir $(HANDOFF_DB)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-    HANDOFF_WORK=$(HANDOFF_WORK) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)"
+    HANDOFF_WORK=$(HANDOFF_WORK) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" FLOW_SETUP=$(FLOW_SETUP) \
+    HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _pg.v .upf .lef _pins.rst _scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -34,34 +39,35 @@ $(HANDOFF_WORK)/layout.sums: $(HANDOFF_DB) FORCE
 # Copies of the constraints without driving cells, for the timing views, and the clocks, loads and derates that time
 # a view as the chip's top times it
 $(HANDOFF_WORK)/sdc.sums: FORCE
-	$(call handoff_sums,$(wildcard constraints/*.sdc))
+	$(call handoff_sums,$(LAYOUT_SDC_FILES))
 
-$(HANDOFF_WORK)/sdc_model/$(DESIGN)_func.sdc $(HANDOFF_WORK)/sdc_view/$(DESIGN)_view.sdc &: $(HANDOFF_WORK)/sdc.sums
+$(HANDOFF_MODEL_SDC) $(HANDOFF_WORK)/sdc_view/$(DESIGN)_view.sdc &: $(HANDOFF_WORK)/sdc.sums
 	@mkdir -p $(HANDOFF_WORK)/sdc_model $(HANDOFF_WORK)/sdc_view
-	@for sdc in constraints/*.sdc; do sed '/^ *set_driving_cell /d' $$sdc > $(HANDOFF_WORK)/sdc_model/$$(basename $$sdc); done
+	@for sdc in $(LAYOUT_SDC_FILES); do copy=$(HANDOFF_WORK)/sdc_model/$${sdc#constraints/}; mkdir -p $$(dirname $$copy); \
+	    sed '/^ *set_driving_cell /d' $$sdc > $$copy; done
 	@grep -q set_driving_cell constraints/$(DESIGN)_environment.sdc \
-	    && ! grep -q set_driving_cell $(HANDOFF_WORK)/sdc_model/*.sdc
+	    && ! grep -r -q set_driving_cell $(HANDOFF_WORK)/sdc_model
 	@grep -h -E '^(create_clock|set_load) |^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$' \
-	    constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_environment.sdc > $(HANDOFF_WORK)/sdc_view/$(DESIGN)_view.sdc
+	    $(LAYOUT_SDC) constraints/$(DESIGN)_environment.sdc > $(HANDOFF_WORK)/sdc_view/$(DESIGN)_view.sdc
 	@test "$$(grep -c -E '^(create_clock|set_timing_derate) ' $(HANDOFF_WORK)/sdc_view/$(DESIGN)_view.sdc)" = 6
 
 # Parasitics, timing view and flat port timing of each corner, each corner in a session of its own
 $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_WORK)/layout.sums \
-    $(HANDOFF_WORK)/sdc_model/$(DESIGN)_func.sdc $(FLOW_DIR)/handoff_corner.tcl scripts/abstract_ports.tcl
+    $(HANDOFF_MODEL_SDC) $(call stage_script,handoff_corner) scripts/abstract_ports.tcl
 	@rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.spef $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_WORK)/flat_$*.tsv
-	$(call handoff_session,$* views,corner_$*,HANDOFF_CORNER=$*,$(FLOW_DIR)/handoff_corner.tcl)
+	$(call handoff_session,$* views,corner_$*,HANDOFF_CORNER=$*,$(call stage_script,handoff_corner))
 
 # Constraints of each mode, as read on the routed design
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/layout.sums $(HANDOFF_WORK)/sdc.sums $(HANDOFF_DIR)/$(DESIGN)_SS.spef \
-    $(FLOW_DIR)/handoff_mode.tcl
+    $(call stage_script,handoff_mode)
 	@rm -f $@
-	$(call handoff_session,$* constraints,mode_$*,HANDOFF_MODE=$*,$(FLOW_DIR)/handoff_mode.tcl)
+	$(call handoff_session,$* constraints,mode_$*,HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(call mode_sdc,$*),$(call stage_script,handoff_mode))
 
 # Netlists and abstract
 $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_DIR)/$(DESIGN).lef &: $(HANDOFF_WORK)/layout.sums \
-    $(FLOW_DIR)/handoff_views.tcl
+    $(call stage_script,handoff_views)
 	@rm -f $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_DIR)/$(DESIGN).lef
-	$(call handoff_session,netlists and abstract,views,,$(FLOW_DIR)/handoff_views.tcl)
+	$(call handoff_session,netlists and abstract,views,,$(call stage_script,handoff_views))
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -112,7 +118,7 @@ check-upf: $(UPF_CHECK_DB) $(UPF_CHECK_FILE) scripts/check_upf.tcl doc/specifica
 	@mkdir -p $(UPF_CHECK_DIR)
 	@rm -f $(UPF_CHECK_DIR)/check_upf.rpt
 	@LAYOUT_DIR=$(dir $(UPF_CHECK_DB)) UPF_CHECK_DB=$(UPF_CHECK_DB) UPF_CHECK_FILE=$(UPF_CHECK_FILE) UPF_CHECK_DIR=$(UPF_CHECK_DIR) \
-	    DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" $(ROUTER) scripts/check_upf.tcl 2>&1 \
+	    DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" FLOW_SETUP=$(FLOW_SETUP) $(ROUTER) scripts/check_upf.tcl 2>&1 \
 	    | tee $(UPF_CHECK_DIR)/check_upf.log | grep -E '^(PASS|FAIL|  |\[upf\])' \
 	    || { tail -20 $(UPF_CHECK_DIR)/check_upf.log; exit 1; }
 	@grep -q '^PASS upf' $(UPF_CHECK_DIR)/check_upf.rpt

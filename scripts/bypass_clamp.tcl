@@ -1,6 +1,6 @@
 # Copy of a database with one clamp bypassed
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage bypass
 set source_stage $::env(BYPASS_STAGE)
 set target_dir $::env(BYPASS_DIR)

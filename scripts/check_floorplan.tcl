@@ -1,6 +1,6 @@
 # Floorplan and scan rules
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage check
 set check_stage $::env(CHECK_STAGE)
 read_stage_db $check_stage

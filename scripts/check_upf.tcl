@@ -1,6 +1,6 @@
 # Power intent against the netlist, the grid and the specification
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage upf
 set check_db $::env(UPF_CHECK_DB)
 set check_dir $::env(UPF_CHECK_DIR)

@@ -1,6 +1,6 @@
 # Cells by supply and region
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage supplies
 set check_stage $::env(CHECK_STAGE)
 read_stage_db $check_stage

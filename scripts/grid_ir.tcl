@@ -1,6 +1,6 @@
 # Early grid analysis
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage ir
 
 read_stage_db 3_grid

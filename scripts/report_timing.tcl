@@ -1,6 +1,6 @@
 # Timing summary of a layout stage
 
-source [file join [file dirname [info script]] .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage report
 set source_stage $::env(REPORT_STAGE)
 set report_file [file join $report_dir timing_$source_stage.rpt]

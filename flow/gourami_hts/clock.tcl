@@ -1,6 +1,6 @@
 # Clock trees
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 6_clock
 
 read_stage_db 5_place 1

@@ -1,6 +1,6 @@
 # Timing ECO on the routed design
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 7_eco
 
 read_stage_db 7_route 1

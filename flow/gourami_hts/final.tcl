@@ -1,6 +1,6 @@
 # Fill and final views
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 8_final
 
 read_stage_db 7_eco

@@ -1,6 +1,6 @@
 # Floorplan
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 1_floorplan
 
 read_netlist
@@ -94,6 +94,11 @@ foreach bterm [[block] getBTerms] {
 set port_buffers_area [expr {$port_buffer_count * $port_buffer_area}]
 set aon_placed [expr {($aon_area + $aon_scan_delta) * (1.0 + $repair_allowance) + $endcap_area + $port_buffers_area}]
 set strip_width [expr {int(ceil([um [expr {$aon_placed / ($aon_plan_density * [dbu_um $core_height])}]] / double($site_width))) * $site_width}]
+
+# Keep the strip of an earlier grade where the level fixes it
+if {[info exists aon_strip_width]} {
+  set strip_width [expr {int(round([um $aon_strip_width] / double($site_width))) * $site_width}]
+}
 set gap_width [expr {int(round([um $aon_gap] / double($site_width))) * $site_width}]
 set strip_x1 [expr {$core_x0 + $strip_width}]
 set switched_x0 [expr {$strip_x1 + $gap_width}]

@@ -1,6 +1,6 @@
 # Global placement
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 4_global
 
 read_stage_db 3_grid

@@ -1,6 +1,6 @@
 # Global routing
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 7_groute
 
 read_stage_db 6_clock 1

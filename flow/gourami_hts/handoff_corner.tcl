@@ -1,6 +1,6 @@
 # Hand-off views of one corner
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage handoff
 set corner $::env(HANDOFF_CORNER)
 set view_dir $::env(HANDOFF_DIR)
@@ -20,7 +20,7 @@ stage_log "$corner parasitics in $spef"
 
 # Write the timing view from the functional constraints without driving cells
 set ::clock_tree_built 1
-set sdc_files [list [file join $work_dir sdc_model ${design}_func.sdc]]
+set sdc_files [list $::env(HANDOFF_MODEL_SDC)]
 read_constraints
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $liberty
 stage_log "$corner timing view in $liberty"

@@ -1,6 +1,6 @@
 # Constraints of one mode for the hand-off
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage handoff
 set mode $::env(HANDOFF_MODE)
 set view_dir $::env(HANDOFF_DIR)
@@ -10,7 +10,7 @@ read_spef [file join $view_dir ${design}_SS.spef]
 
 # Read the mode as the routed design is timed, so that each port delay names its reference register
 set ::clock_tree_built 1
-set sdc_files [list [file join $flow_dir .. constraints ${design}_$mode.sdc]]
+set sdc_files [list $::env(HANDOFF_MODE_SDC)]
 read_constraints
 write_sdc -map_hpins [file join $view_dir ${design}_$mode.sdc]
 stage_log "$mode constraints in [file join $view_dir ${design}_$mode.sdc]"

@@ -1,6 +1,6 @@
 # Netlists and abstract for the hand-off
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage handoff
 set view_dir $::env(HANDOFF_DIR)
 

@@ -1,6 +1,6 @@
 # Power grid
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 3_grid
 
 read_stage_db 2_scan

@@ -1,6 +1,6 @@
 # Detailed placement
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 5_place
 
 read_stage_db $place_input

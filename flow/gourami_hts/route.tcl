@@ -1,6 +1,6 @@
 # Detailed routing
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 7_route
 
 read_stage_db 7_groute

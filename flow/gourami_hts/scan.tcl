@@ -1,6 +1,6 @@
 # Scan flop swap
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 2_scan
 
 read_stage_db 1_floorplan

@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set stage 4_stitch
 
 read_stage_db 4_global

@@ -12,13 +12,13 @@ FAULT_LINK ?= 40
 
 # Bypass one clamp in the routed database
 fault-bypass-clamp: scripts/bypass_clamp.tcl
-	@LAYOUT_DIR=$(LAYOUT_DIR) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" BYPASS_STAGE=8_final \
+	@$(LAYOUT_ENV) BYPASS_STAGE=8_final \
 	    BYPASS_DIR=$(LAYOUT_DIR) BYPASS_CLAMP="$(FAULT_CLAMP)" $(ROUTER) scripts/bypass_clamp.tcl 2>&1 | grep -E '^\[bypass\]|^FAIL'
 	@test -s $(LAYOUT_DIR)/8_final.odb
 
 # Move one signal pin off the west edge in the placed database
 fault-move-pin: $(FAULT_DIR)/move_pin.tcl
-	@LAYOUT_DIR=$(LAYOUT_DIR) DESIGN_NETLIST=$(LAYOUT_NETLIST) DESIGN_SDC="$(LAYOUT_SDC)" FAULT_STAGE=5_place \
+	@$(LAYOUT_ENV) FAULT_STAGE=5_place \
 	    FAULT_PIN=$(FAULT_PIN) $(ROUTER) $(FAULT_DIR)/move_pin.tcl 2>&1 | grep -E '^\[fault\]|^FAIL'
 	@test -s $(LAYOUT_DIR)/5_place.odb
 

@@ -1,6 +1,6 @@
 # Signal pin moved to the east edge
 
-source [file join [file dirname [info script]] .. .. .. flow gourami_hts setup.tcl]
+source $::env(FLOW_SETUP)
 set stage fault
 set pin_name $::env(FAULT_PIN)
 set fault_stage $::env(FAULT_STAGE)
