@@ -103,5 +103,43 @@ foreach {check delay} {setup max hold min} {
     puts "\[groups\] $corner sched_clk endpoints under [format %.1f $near_ps] ps: $total"
   }
 }
+
+# List the registers whose clock departs from their clock's mean arrival by more than the tree's skew limit,
+# which only skew on purpose gives, with their hold slack
+set skew_limit [expr {[info exists ::env(TIMING_SKEW_PS)] ? $::env(TIMING_SKEW_PS) : $clock_max_skew}]
+foreach clock {sched_clk reg_clk} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no registers on $clock"
+  }
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set skewed {}
+  foreach pin $pins arrival $arrivals {
+    if {abs($arrival - $mean) > $skew_limit} {
+      set cell [get_cells -of_objects $pin]
+      set hold ""
+      foreach data [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        set slack [get_property $data slack_min]
+        if {$slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold)} {
+          set hold $slack
+        }
+      }
+      lappend skewed [list [get_full_name $cell] [expr {$arrival - $mean}] $hold]
+    }
+  }
+  puts $out [format "\n%s: %d registers, mean clock arrival %.1f ps, %d more than %.1f ps from it" $clock \
+    [llength $pins] $mean [llength $skewed] $skew_limit]
+  foreach entry [lsort -real -index 1 $skewed] {
+    lassign $entry name offset hold
+    puts $out [format "  %-60s %+7.1f ps  hold %s" $name $offset [expr {$hold eq "" ? "none" : [format "%.1f ps" $hold]}]]
+  }
+  puts "\[groups\] $corner $clock registers more than [format %.1f $skew_limit] ps off the mean: [llength $skewed]"
+}
 close $out
 puts "\[groups\] report in $report_file"
