@@ -2,9 +2,11 @@ Gourami-HTS timing constraints
 ==============================
 
 ``gourami_hts`` is timed flat, in three modes, from the SDC files in
-``constraints/``. The files are in picoseconds and femtofarads. Each mode has
-one file that you read with ``read_sdc``. It creates the clocks, sets the case
-analysis of the mode and then sources the shared files in this order:
+``constraints/``. The 937.5 MHz grade differs in its period and one bound, as
+its own section below gives. The files are in picoseconds and femtofarads.
+Each mode has one file that you read with ``read_sdc``. It creates the
+clocks, sets the case analysis of the mode and then sources the shared files
+in this order:
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +226,26 @@ unconstrained.
 Every exception has its reason in a comment right above it, and each hold
 false path repeats it in a short comment after it. The case analysis of each
 mode is given above.
+
+The 937.5 MHz grade
+-------------------
+
+The grade ``gourami_hts_938`` has its own func and off files in
+``constraints/gourami_hts_938/``. They create ``sched_clk`` at 1066.7 ps,
+keep ``reg_clk``, the uncertainties, the case analysis and the
+environment, port and scan files of the 800 MHz level, and source the
+grade's crossing file. Shift uses ``gourami_hts_shift.sdc`` as it stands,
+because both clocks run at 10000 ps there in either grade.
+
+The grade's crossing file sources ``gourami_hts_crossings.sdc``, so every
+crossing in the table above is bounded at one ``sched_clk`` period, 1066.7 ps,
+in both directions. A ``reg_clk`` bound would not do for the pointers,
+because the read pointer can advance in consecutive ``sched_clk`` cycles, and
+a write side that samples it up to 2500 ps late can see a value two steps
+apart. One exception is added. ``reg_rst_n`` reaches ``reg_ack`` and
+``pwr_wake_req`` through always-on gates alone, so these two reset-to-output
+paths are bounded at the ``reg_clk`` period, 2500 ps. The exception names
+both ends and therefore replaces the ``sched_clk`` bound on them only.
 
 Names
 -----
