@@ -352,9 +352,31 @@ Found later
      - The specification says that an insert or removal below position 4
        drops the queue's link cache entry. The RTL shifts the cached entries
        on an insert below position 4 and keeps the way. The reference model
-       follows the specification.
-     - Not changed: the RTL is frozen. The cache holds copies of bank
-       entries, so by reading the difference changes only how many bank
-       reads a later walk makes. The bench's timed inserts are all at
-       position 4 or later, so their bounds do not depend on it.
-     - Found by reading the RTL for mutant 96
+       follows the specification. A second reading of the RTL found that
+       every removal drops the way at any position and reads no cached
+       entry, and that a way holds a count of up to four entries, so it can
+       hold fewer.
+     - The RTL is frozen, so the specification and the model were brought to
+       it. The hop loop section of the specification now gives the count,
+       the entries an insert adds as it walks, the shift on an insert at
+       positions 0 to 3, the unchanged entries at position 4 or later, the
+       drop on every removal, and the updates that concurrent walks lose.
+       The reference model keeps the count for each queue, and uses no
+       cached entry for a removal or a head insert. A 16-hop insert into a
+       cached queue still counts 14 bank slots against 18 (3.50 bank cycles
+       an insert), and the model's slot counts for the bench's timed inserts
+       do not change.
+     - ``python3 model/test_model.py``, 20 of 20, with the cache test
+       rewritten for inserts at positions 0 and 2 that keep the way, a
+       removal at position 17 that drops it, and a short list.
+       ``python3 model/gen_vectors.py`` writes the same vectors. A trace
+       build of the bench, not committed, logged the bank reads and cached
+       count of every walk and the cache's lost updates and evictions on
+       ``review.hex``, ``random_mix_1.hex`` and ``random_mix_2.hex``. The
+       count at the start of an insert equals the model's for 122 of 124,
+       1,310 of 1,353 and 1,342 of 1,389 inserts. Each insert with fewer
+       entries follows a lost fill, a lost insert or an eviction in the log,
+       and the other 10 are queues that the model evicted and the RTL kept.
+       Off the head, the model's bank reads now equal the trace's for 154
+       of 156 list operations in ``review.hex``, against 74 before. Found
+       by reading the RTL for mutant 96.

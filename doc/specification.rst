@@ -102,7 +102,7 @@ Units
      - ordered insert and removal, one hop a cycle
    * - link cache
      - ``hts_link_cache``
-     - first four link entries of the eight most recently walked queues
+     - first four link entries of the eight queues most recently inserted into
    * - link arbiter
      - ``hts_link_arb``
      - per-bank arbitration of walk requests onto the four link banks
@@ -233,16 +233,40 @@ therefore face the walks and the arbiter across one channel.
 A 16-hop insert makes 16 link reads and 2 link writes (the predecessor and the
 new entry). Four single-port banks serve four accesses a cycle, so the banks
 alone would allow one insert every 4.5 cycles against the target of 4.0. The
-link cache removes the first four reads of a walk on a recently used queue:
-it holds the first four entries (task and link word) of each of the eight most
-recently walked queues in flip-flops, written through on every link write,
-and a walk checks all four cached entries in its first cycle. A 16-hop insert
-then takes 12 bank reads and 2 writes, 3.5 bank cycles. An insert or removal at a
-position below 4 drops the queue's entry, and one at position 4 or later
-fills it, so the next walk of that queue refills a dropped entry. Every list
-operation counts as a use for the replacement order.
-The reference model counts the bank slots of every insert with and without
-the cache.
+link cache removes the first four reads of an insert into a recently used
+queue. It holds up to four leading entries (task and link word) of each of
+the eight queues most recently inserted into, in flip-flops, with a count of
+the entries held. A walk checks every cached entry in its first cycle. It
+lands without a bank read when its place is among them, or behind the last
+entry of a list that is cached whole, and otherwise starts reading at the
+first entry that is not cached. A 16-hop insert into a queue with four cached
+entries then takes 12 bank reads and 2 writes, 3.5 bank cycles. An insert at
+the head compares only with the head priority and does not use the cache.
+
+Only inserts fill the cache. An insert that misses takes an empty way, or else
+the least recently used one, with no entries in it, and every insert counts as
+a use for the replacement order. As it walks, an insert adds each entry that
+it reads and passes at positions 0 to 3, so an insert at the tail leaves the
+old tail out. An insert that lands at a position from 0 to 3, among the cached
+entries or directly behind them, writes the new entry there, links its
+predecessor to it and shifts the entries behind it down by one. The count
+rises by one up to 4, and an entry pushed past position 3 is lost. An insert
+at position 4 or later leaves the entries as they are, apart from the new link
+of entry 3 when it lands at position 4. A removal drops the queue's way when
+it is issued and reads every entry from the banks, and creating a queue drops
+its way too.
+
+The cache takes one update a cycle, inserts first. A fill that loses is lost
+and the count stops there, and an insert that loses drops its way. A way held
+by a walk is never replaced, and the replacement order follows a cycle late.
+Under concurrent walks the cache can therefore hold fewer entries, or other
+queues, than the order of the commands gives.
+
+The reference model counts the bank slots of every insert and removal with
+and without the cache. It follows the rules above but takes every update in
+command order. It also counts one read for a head insert, which the RTL does
+not make, and one for the removal of a head with a successor, where the RTL
+reads the successor's entry as well for the new head priority.
 
 NUM_WALKS is the sizing parameter. It was planned at 4 and is set within 4 to
 6 from the first synthesis to come nearest the planned size (see Size).

@@ -493,16 +493,22 @@ class HtsModel:
 
     # Insert and remove list entries
 
-    def _cache_walk(self, queue, reads, position):
-        """Link cache hits of a walk, and the cache update of the operation at position."""
-        hits = min(CACHE_ENTRIES, reads) if queue in self.cache else 0
-        if position < CACHE_ENTRIES:
-            self.cache.pop(queue, None)
-        else:
-            self.cache[queue] = True
-            self.cache.move_to_end(queue)
-            while len(self.cache) > CACHE_QUEUES:
-                self.cache.popitem(last=False)
+    def _cache_insert(self, queue, length, position, hops):
+        """Link cache hits of an insert, and the entries cached for its queue after it."""
+        # A head insert compares only with the head priority, so the cache saves it nothing.
+        count = self.cache.pop(queue, 0)
+        hits = min(count, hops) if position > 0 else 0
+
+        # A walk that reads adds each entry it passes below position 4, so an insert at the tail
+        # leaves the old tail out.
+        if hops > count:
+            count = min(position if position < length else length - 1, CACHE_ENTRIES)
+        if position < CACHE_ENTRIES and position <= count:
+            count = min(count + 1, CACHE_ENTRIES)
+
+        self.cache[queue] = count
+        while len(self.cache) > CACHE_QUEUES:
+            self.cache.popitem(last=False)
         return hits
 
     def _insert(self, queue, task):
@@ -521,7 +527,7 @@ class HtsModel:
             hops = len(entries)
         reads = entries[:hops]
         writes = [task] + ([entries[position - 1]] if position > 0 else [])
-        cached = self._cache_walk(queue, hops, position)
+        cached = self._cache_insert(queue, len(entries), position, hops)
         entries.insert(position, task)
         self.t_queue[task] = queue
         self.list_ops.append(ListOp("insert", queue, task, position, hops, reads, writes, cached))
@@ -533,10 +539,12 @@ class HtsModel:
         # Read the removed entry as well, to take its next pointer.
         reads = entries[:position + 1]
         writes = [entries[position - 1]] if position > 0 else []
-        cached = self._cache_walk(queue, len(reads), position)
+        # A removal drops the queue's cache entry when it is issued and reads every entry from
+        # the banks.
+        self.cache.pop(queue, None)
         del entries[position]
         self.t_queue[task] = None
-        self.list_ops.append(ListOp("remove", queue, task, position, position, reads, writes, cached))
+        self.list_ops.append(ListOp("remove", queue, task, position, position, reads, writes, 0))
 
     # Decode register writes
 

@@ -155,26 +155,41 @@ def test_bank_slots_and_cache():
     op = model.list_ops[0]
     assert op.hops == 16 and op.bank_slots_cached == 18
 
-    # Drop the entry by inserting ahead of the fourth entry
+    # Keep the entry through inserts at positions 0 to 3
     create(model, 4 * 21, 102, 8)
     assert model.list_ops[0].bank_slots_cached == 14
-    create(model, 4 * 23, 240, 8)
-    assert model.list_ops[0].position == 11 and model.list_ops[0].cached == 4
-    create(model, 4 * 24, 255, 8)
-    assert model.list_ops[0].position == 0 and model.list_ops[0].cached == 1
-    create(model, 4 * 25, 104, 8)
-    assert model.list_ops[0].hops == 18 and model.list_ops[0].cached == 0
-    write_ok(model, hts.DELETE, 4 * 24)
-    write_ok(model, hts.DELETE, 4 * 23)
-
-    # Drop the entry by removing the head
-    create(model, 4 * 26, 105, 8)
-    assert model.list_ops[0].hops == 16 and model.list_ops[0].bank_slots_cached == 14
-    write_ok(model, hts.SUSPEND, tasks[0])
-    assert model.list_ops[0].bank_slots == 1 and model.list_ops[0].hops == 0
-    create(model, 4 * 22, 103, 8)
+    create(model, 4 * 23, 249, 8)
     op = model.list_ops[0]
-    assert op.hops == 17 and op.cached == 0 and op.bank_slots_cached == 19
+    assert op.position == 2 and op.cached == 3 and op.bank_slots_cached == 2
+    create(model, 4 * 24, 255, 8)
+    assert model.list_ops[0].position == 0 and model.list_ops[0].cached == 0
+    create(model, 4 * 25, 104, 8)
+    op = model.list_ops[0]
+    assert op.hops == 18 and op.cached == 4 and op.bank_slots_cached == 16
+
+    # Drop the entry by removing behind position 4
+    write_ok(model, hts.DELETE, 4 * 25)
+    op = model.list_ops[0]
+    assert op.position == 17 and op.cached == 0 and op.bank_slots_cached == 19
+    create(model, 4 * 26, 105, 8)
+    op = model.list_ops[0]
+    assert op.hops == 18 and op.cached == 0 and op.bank_slots_cached == 20
+    create(model, 4 * 22, 103, 8)
+    assert model.list_ops[0].hops == 19 and model.list_ops[0].cached == 4
+
+    # Count the entries of a short list
+    ready_queue(model, 9)
+    create(model, 401, 9, 9)
+    create(model, 405, 5, 9)
+    assert model.list_ops[0].hops == 1 and model.list_ops[0].cached == 1
+    create(model, 409, 7, 9)
+    assert model.list_ops[0].position == 1 and model.list_ops[0].cached == 2
+    write_ok(model, hts.SUSPEND, 405)
+    create(model, 413, 1, 9)
+    assert model.list_ops[0].hops == 2 and model.list_ops[0].cached == 0
+    create(model, 417, 1, 9)
+    op = model.list_ops[0]
+    assert op.hops == 3 and op.cached == 1 and op.bank_slots_cached == 4
 
 
 def class0_tree(model, policy, weights=()):
