@@ -44,21 +44,21 @@ Timing
      - +17.4
      - +85.7
      - +122.3
-     - +37.4
+     - +32.8
      - +20.2
      - +10.8
    * - off
      - +17.4
      - +85.7
      - +122.3
-     - +37.4
+     - +32.8
      - +20.2
      - +10.8
    * - shift
-     - +5,767
-     - +5,836
-     - +5,872
-     - +37.4
+     - +2,379
+     - +2,481
+     - +2,537
+     - +32.8
      - +20.2
      - +10.8
 
@@ -69,15 +69,77 @@ crossing bound of one ``sched_clk`` period. The worst ``sched_clk`` path at SS
 runs from ``u_core/u_tree.upper_node[4]`` to ``u_core/u_tree.has_candidate[1]``
 (+39.8 ps), and the worst ``reg_clk`` path from ``reg_addr[11]`` to
 ``reg_ack`` (+278.7 ps). The worst hold path is ``periph_irq[8]`` into
-``u_aon/u_irq.u_irq_sync.stage1[8]`` at FF (+10.8 ps) and
-``u_aon/u_irq.u_irq_sync.stage2[10]`` to ``stage2[59]`` at SS (+37.4 ps), the
-same in every mode. Shift mode has the same worst paths, with its slower
-clocks giving the setup margin.
+``u_aon/u_irq.u_irq_sync.stage1[8]`` at TT and FF (+20.2 ps, +10.8 ps), and
+``u_core/u_tree.queue_slot[141][1]`` into the scan input of
+``u_core/u_tree.queue_parent[13][0]`` at SS (+32.8 ps), the same in every
+mode. In shift mode the worst setup path at every corner is the output budget
+from ``reg_addr[11]`` to ``reg_ack``. The bounded path from ``reg_rst_n`` to
+``pwr_wake_req`` has +5,767 ps there, and the worst path into a register
++5,498 ps (``reg_addr[0]`` to ``u_aon/u_port.rdata[30]``).
 
 Hold at FF was +12.9 ps on the layout of the first complete run. It is now a
 port input into its synchronizer, not an SRAM input, and the 2.1 ps it lost
 come from the 15 ps spread between the port budget's reference register and
 the synchronizer's leaf of the ``reg_clk`` tree.
+
+Correction of the table
+-----------------------
+
+The table first gave +37.4 ps for hold at SS in every mode and +5,767,
++5,836 and +5,872 ps for shift setup. Each of those figures was the first
+path of the run's timing report for its mode and corner, and those reports
+list the worst paths of each path group in turn. Hold opens with the
+``reg_clk`` group and setup with the ``path delay`` group, so the first path
+is the worst of one group only. Every other figure of the table is a first
+path too, and there the first group holds the worst path. The run's own
+figures in ``report.json`` were right, and ``runs/signoff.csv`` holds only
+the overall worst setup and hold, which did not change. The lines below come from the run's
+sign-off output (``build/signoff/gourami_hts``):
+
+::
+
+    timing/shift/SS/setup.rpt, first path
+    Startpoint: reg_rst_n (input port clocked by reg_clk)
+    Endpoint: pwr_wake_req (output port clocked by reg_clk)
+    Path Group: path delay
+                                            5.7674   slack (MET)
+
+    report.json, slack check
+    output_setup/shift/SS  2.3787 ns (at least 0), reg_addr[11] to reg_ack
+    hold/func/SS           0.032793 ns (at least 0), u_core/u_tree.queue_slot[141][1]$_DFFE_PP_/QN
+                           to u_core/u_tree.queue_parent[13][0]$_DFFE_PP_/SI
+
+.. list-table:: Corrected figures, in ps
+   :header-rows: 1
+
+   * - Figure
+     - First path
+     - Worst path
+     - Report
+   * - Hold SS, func, off and shift
+     - +37.4
+     - +32.8
+     - ``timing/func/SS/hold.rpt``, ``timing/off/SS/hold.rpt``,
+       ``timing/shift/SS/hold.rpt``
+   * - Setup SS, shift
+     - +5,767
+     - +2,379
+     - ``timing/shift/SS/setup.rpt``
+   * - Setup TT, shift
+     - +5,836
+     - +2,481
+     - ``timing/shift/TT/setup.rpt``
+   * - Setup FF, shift
+     - +5,872
+     - +2,537
+     - ``timing/shift/FF/setup.rpt``
+
+The worst path of each report equals the run's figure for that mode and
+corner in ``report.json`` (``hold_slack_func_SS_ns`` 0.032793,
+``setup_slack_shift_SS_ns`` 2.378709). The release run read a DEF with the
+same checksum, its 18 setup and hold reports are the same as this run's byte
+for byte, and its 63 slack items match. No timing was run again for the
+correction.
 
 Layout figures
 --------------

@@ -58,7 +58,7 @@ utilization) are the same, so the flow rebuilt the same layout.
    * - Setup slack, shift at SS
      - +5.77 ns
      - +2.38 ns (output budget, ``reg_addr[11]`` to ``reg_ack``); +5.50 ns
-       between registers
+       into a register (``reg_addr[0]`` to ``u_aon/u_port.rdata[30]``)
    * - Power at the storm workload
      - 55.5 mW
      - 55.5 mW
@@ -75,14 +75,15 @@ utilization) are the same, so the flow rebuilt the same layout.
      - 99.2%, 98.7%
      - 99.2%, 98.7%
 
-Two per-mode figures that the record does not hold differ. Hold at SS is now
-set by ``u_core/u_tree.queue_slot[141][1]`` into the scan input of
-``u_core/u_tree.queue_parent[13][0]`` (+32.8 ps), where the record run's table
-gave ``u_aon/u_irq.u_irq_sync.stage2[10]`` to ``stage2[59]`` at +37.4 ps. The
-shift figure now includes the output budget of ``reg_ack``. The layout is the
-same, so the difference lies in what the timing check reports, and its cause
-was not found. Neither figure is near its limit. The worst hold, +10.8 ps at
-FF, is unchanged.
+Two per-mode figures of the record run's table differ. Hold at SS is set by
+``u_core/u_tree.queue_slot[141][1]`` into the scan input of
+``u_core/u_tree.queue_parent[13][0]`` (+32.8 ps), where that table gave
+``u_aon/u_irq.u_irq_sync.stage2[10]`` to ``stage2[59]`` at +37.4 ps, and the
+shift figure is the output budget of ``reg_ack``. The record run's own figures
+are the same as these. Its table had taken the first path of each timing
+report, which is the worst of one path group only, and it has since been
+corrected (``runs/09_signoff_record.rst``, Correction of the table). The worst
+hold, +10.8 ps at FF, is unchanged.
 
 Control mutant 102 is now caught by ``+test=lists``, which raises the control
 score from 17 to 18 of 20; mutants 96 and 108 still survive
