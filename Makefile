@@ -50,10 +50,15 @@ endef
 
 # Floorplan
 $(LAYOUT_DIR)/1_floorplan.sums: $(LAYOUT_NETLIST) FORCE
-	$(call input_sums,$(FLOW_COMMON) $(call stage_script,floorplan) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES))
+	$(call input_sums,$(FLOW_COMMON) $(call stage_script,floorplan) $(wildcard $(FLOW_DIR)/pins.tcl) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sums
 	$(call run_stage,floorplan,1_floorplan,$(call stage_script,floorplan))
+
+# Write a level's pin file from another level's floorplan, so that both keep the same pins
+PIN_SOURCE_DEF ?= build/$(DESIGN)/layout/1_floorplan.def
+pins: scripts/pins_from_def.py
+	python3 scripts/pins_from_def.py $(PIN_SOURCE_DEF) --out $(FLOW_DIR)/pins.tcl
 
 # Scan flop swap
 $(LAYOUT_DIR)/2_scan.sums: $(LAYOUT_DIR)/1_floorplan.sums FORCE
@@ -265,6 +270,6 @@ ir-maps: scripts/ir_map.py
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
-.PHONY: floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-floorplan-routed \
+.PHONY: pins floorplan scan grid ir global place clock groute route eco final gds check-floorplan check-floorplan-routed \
     check-supplies image \
     image-routed report-timing report-groups check-vt ci-layout signoff ir-maps clean-layout

@@ -130,6 +130,30 @@ foreach bterm [[block] getBTerms] {
 verdict pins [expr {[llength $wrong_pins] == 0 && $signal_pins > 0}] \
   "$signal_pins signal pin shapes on the west edge, [llength $wrong_pins] elsewhere [lrange $wrong_pins 0 4]"
 
+# Check a level that keeps another level's pins against its pin file
+if {[info exists pin_file]} {
+  source $pin_file
+  set moved {}
+  foreach {name layer x0 y0 x1 y1} $fixed_pins {
+    set bterm [[block] findBTerm $name]
+    set found 0
+    if {$bterm ne "NULL"} {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $x0 $y0 $x1 $y1]} {
+            set found 1
+          }
+        }
+      }
+    }
+    if {!$found} {
+      lappend moved $name
+    }
+  }
+  verdict pin_file [expr {[llength $moved] == 0 && [llength $fixed_pins] > 0}] \
+    "[expr {[llength $fixed_pins] / 6}] pins of [file tail $pin_file], [llength $moved] moved [lrange $moved 0 4]"
+}
+
 # Check macro orientations and the west to east order
 set plan [list \
   [concat [macros_of fakeram7_128x64] [macros_of fakeram7_256x34]] R0 \

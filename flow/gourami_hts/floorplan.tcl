@@ -220,9 +220,29 @@ foreach {west east} $stacks {
   odb::dbBlockage_create [block] $west_x1 [expr {min($west_y0, $east_y0)}] $east_x0 [expr {max($west_y1, $east_y1)}]
 }
 
-# Place the signal pins on the west edge only
-place_pins -hor_layers [lsort -unique $pin_layers] -ver_layers M5 \
-  -exclude top:* -exclude bottom:* -exclude right:* -corner_avoidance [expr {2 * $core_margin}]
+# Place the signal pins on the west edge only, or where a level's pin file puts them
+if {[info exists pin_file]} {
+  source $pin_file
+  set tech [ord::get_db_tech]
+  foreach {name layer x0 y0 x1 y1} $fixed_pins {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "$name of [file tail $pin_file] is not a port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      fail "[$bterm getName] has no place in [file tail $pin_file]"
+    }
+  }
+  stage_log "[expr {[llength $fixed_pins] / 6}] pins placed from [file tail $pin_file]"
+} else {
+  place_pins -hor_layers [lsort -unique $pin_layers] -ver_layers M5 \
+    -exclude top:* -exclude bottom:* -exclude right:* -corner_avoidance [expr {2 * $core_margin}]
+}
 
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
