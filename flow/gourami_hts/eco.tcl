@@ -45,10 +45,18 @@ if {[file exists $drc_report]} {
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
 
-  # Note each cell's master and place, to find what the repair touches
+  # Note each cell's master, place and nets, to find what the repair touches, pin swaps included
+  proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
   set before [dict create]
   foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
   set placed_cells [instance_names]
 
@@ -72,7 +80,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $markers > 0} {
   set touched [dict create]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -232,9 +232,76 @@ proc top_cells {} {
   return $cells
 }
 
+# Follow a net back through buffers and inverters to the first cell with more inputs than one, or to a port
+proc net_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return $driver
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Put each clamp's switched signal back on its data pin where repair swapped the two inputs. The AND2 computes the
+# same either way, but the power intent, the domain rules and the power-off simulation name the data pin.
+proc restore_clamp_pins {} {
+  set restored 0
+  foreach inst [[block] getInsts] {
+    if {![is_clamp $inst]} {
+      continue
+    }
+    set data [$inst findITerm $::clamp_data_pin]
+    set enable ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $data} {
+        set enable $iterm
+      }
+    }
+    set data_net [$data getNet]
+    set enable_net [$enable getNet]
+    if {$data_net eq "NULL" || $enable_net eq "NULL"} {
+      continue
+    }
+    set data_source [net_source $data_net]
+    set enable_source [net_source $enable_net]
+    if {$data_source ni {"" port} && [in_aon_module_of $data_source]
+        && $enable_source ni {"" port} && ![in_aon_module_of $enable_source]} {
+      $data disconnect
+      $enable disconnect
+      $data connect $enable_net
+      $enable connect $data_net
+      incr restored
+    }
+  }
+  return $restored
+}
+
 # Repair buffers join no group, or the group of the strip they were put in. Each new cell is given its domain by the
 # rule of aon_candidates, with the cells already in the strip's group as the always-on domain.
 proc join_aon_buffers {existing} {
+  set restored [restore_clamp_pins]
+  if {$restored > 0} {
+    stage_log "$restored clamps had their inputs swapped by repair, and got them back"
+  }
   set group [lindex [[aon_region] getGroups] 0]
   set new {}
   foreach inst [[block] getInsts] {
