@@ -380,3 +380,81 @@ Found later
        Off the head, the model's bank reads now equal the trace's for 154
        of 156 list operations in ``review.hex``, against 74 before. Found
        by reading the RTL for mutant 96.
+
+Speed grade 937.5 MHz
+---------------------
+
+The plan's section on the second grade was reviewed with the release's
+measured figures, and its budgets were recomputed. The period, the
+``reg_clk`` port budgets, scan shift at 10 ns, the SLVT ceiling (about 28,700
+cells), the cell ceiling, IR at the scaled power and the cycle targets were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SG-1
+     - high
+     - The plan gave the hop loop about 700 ps and 360 ps spare. The release
+       measured it at +135.7 ps after placement at 1,250 ps, about 1,114 ps
+       with uncertainty, so about -48 ps at 1,066.7 ps (-69 to -91 ps on
+       earlier placements). Launch and capture are the same bank's clock
+       pin, so useful skew cannot help.
+     - The measured figure and deficit are stated, and the hop loop is on
+       the closure list: SLVT and sizing of its cells, and the walks held
+       between the banks.
+     - The release layout at 1,066.7 ps (``runs/12_grade_938_baseline.rst``,
+       -74.0 ps routed) and the grade's placed and routed hop loop slack in
+       the runs table (``runs/13_grade_938_closure.rst``)
+   * - SG-2
+     - medium
+     - ``core_irq`` has 352 ps from the mean register arrival at
+       1,066.7 ps. The release layout took 365 to 396 ps (754.6 ps from the
+       clock pin less 359 to 390 ps of tree), with the derates of the
+       unshared branches on top.
+     - On the closure list: SLVT and upsizing of the interrupt registers,
+       clamps and output buffers, and an earlier clock for the 32 registers
+       within the sign-off's 30 ps spread for port registers if sizing does
+       not close it.
+     - ``core_irq`` slack on the baseline (-74.0 ps) and on each grade run;
+       sign-off's port budget and clock items
+   * - SG-3
+     - medium
+     - Bounding each crossing from the clock that it protects gives the Gray
+       read pointer into ``reg_clk`` 2,500 ps. The pointer can advance in
+       consecutive ``sched_clk`` cycles (3 to 4, 0010 to 0110), and with up
+       to 2,500 ps of skew ``reg_clk`` can sample 0111, see room and
+       overwrite an unread command.
+     - Every pointer and one-bit crossing, in both directions, is bounded at
+       the shorter period, 1,066.7 ps. Only the reset-to-output paths inside
+       the always-on domain move to the ``reg_clk`` bound.
+     - The grade's crossing constraints with their reasons (the constraints
+       document); sign-off's crossings, exceptions and slack checks in the
+       grade's whole run (``runs/14_grade_938_signoff.rst``)
+   * - SG-4
+     - low
+     - +39.8 ps at 1,250 ps is 1,210 ps with uncertainty, not 1,175 ps, so a
+       target set from 1,175 ps falls 35 ps short.
+     - The deficits are stated as 144 ps routed and 172 ps placed, and every
+       ``sched_clk`` path with less than 183 ps of slack at 1,250 ps is
+       listed from the release layout.
+     - The baseline listing, 4,837 endpoints by unit
+       (``runs/12_grade_938_baseline.rst``)
+   * - SG-5
+     - low
+     - "Hold does not depend on the period" fails once useful skew is used.
+       The release's worst SS hold (+32.8 ps) is a tree-walker scan path,
+       and a capture clock delayed by more than that fails hold until it is
+       repaired.
+     - Skew on scan-chained registers is capped or its hold repair budgeted,
+       and SS and FF hold are reported for every register that receives
+       skew.
+     - Hold at SS and FF in each grade run, and the list of registers whose
+       clock lies more than 25 ps from their clock's mean, with their hold
+       slack (``make report-groups``; none on the grade's layouts)

@@ -507,7 +507,72 @@ chain ends on the first stage of a synchronizer. Clock gates take
 RTL freeze
 ----------
 
-The RTL is frozen at the content of commit ``3c5125b``, the last change to
-``rtl/``. The outline was fixed at the same time (see the floorplan
-document). From here on an RTL change needs a reason from a sign-off report,
-a review finding or a failing test, and its commit message names that reason.
+The RTL was frozen at the content of commit ``3c5125b``, and the outline was
+fixed at the same time (see the floorplan document). The last change to
+``rtl/`` is ``159985b``, the fixes LF-4 and LF-5 of the sign-off review. From
+here on an RTL change needs a reason from a sign-off report, a review finding
+or a failing test, and its commit message names that reason.
+
+Speed grade 937.5 MHz
+---------------------
+
+The second grade, level ``gourami_hts_938``, runs ``sched_clk`` at 937.5 MHz
+(1,066.7 ps), one eighth of the LPDDR5X 7500 MT/s data rate, for SoCs with
+the faster memory. It is built from the same frozen RTL. Everything else
+stands as in the 800 MHz grade: the outline and its signal pins, the strip,
+the SRAM placement, grid and bumps, the UPF and clamps, the three modes,
+``reg_clk`` at 400 MHz, shift at 100 MHz, the uncertainties, SS, TT and FF
+with 5% OCV, the port budgets, the SLVT share, the IR limit, the cycle targets
+and the ceiling of 94,000 cells at synthesis. Only synthesis, the threshold
+voltage mix, sizing and placement differ. The grade has its own design
+description (``designs/gourami_hts_938.json``), constraints, sign-off
+configuration and build folder, and the 800 MHz grade builds as released.
+
+The budgets at 1,066.7 ps come from the release layout, timed at the new
+period on its own parasitics (``runs/12_grade_938_baseline.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Measured on the release layout
+     - At 1,066.7 ps
+   * - Hop loop
+     - +135.7 ps after placement at 1,250 ps, about 1,114 ps with
+       uncertainty; -74.0 ps routed at 1,066.7 ps
+     - 48 to 90 ps must come out of the walk logic and wire (about 780 ps),
+       because the SRAM read (240 ps), its setup (55 ps) and the
+       uncertainty are fixed, and launch and capture are the same bank's
+       clock pin
+   * - Tree walker
+     - +39.8 ps routed at 1,250 ps, 1,210 ps with uncertainty
+     - 144 ps short routed and 172 ps placed
+   * - ``core_irq``
+     - 365 to 396 ps from the mean register arrival to the pin
+     - 1,066.7 - 680 - 35 = 352 ps remain for clock-to-output, the clamp
+       and the wire
+   * - Every ``sched_clk`` path
+     - 4,837 endpoints with less than 183.3 ps of slack at 1,250 ps
+     - 74 to 148 ps short at SS in every unit of the switched domain
+
+Since the deficit is spread over the whole switched domain, the grade is made
+by synthesis at the new period, which puts more of the logic in SLVT, and by
+repair at the slow corner, without useful skew. The share of SLVT cells stays
+under 28%, about 28,700 cells.
+
+Every Gray pointer and one-bit crossing, in both directions, is bounded at
+one ``sched_clk`` period, 1,066.7 ps, because the read pointer can advance in
+consecutive ``sched_clk`` cycles. Only ``reg_rst_n`` to ``reg_ack`` and
+``pwr_wake_req``, which stay inside the always-on domain, take the
+``reg_clk`` period (see the constraints document).
+
+Logic power scales with the clock. The SRAMs count at the specification's
+figures scaled to 937.5 MHz: 3.52 mW for each 256x64 and 2.34 mW for each
+smaller SRAM, 30.5 mW in all, so the drop on VDD_SW and VSS rises from 1.17%
+to about 1.4% by estimate.
+
+Useful skew moves hold. A register whose clock is moved and that follows
+another in a scan chain gets its hold repaired with the rest, and each grade
+run lists every register whose clock lies more than 25 ps, the tree's skew
+limit, from its clock's mean, with its hold slack at SS and FF. The hold at FF
+keeps the 4 to 6 ps that flat timing at a top can take from a block.
