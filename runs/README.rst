@@ -171,3 +171,43 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 14,735
      - ``11_release.rst``
+   * - 937.5 MHz baseline: the release layout at 1,066.7 ps
+     - ``f516afd``, release parasitics
+     - timing only
+     - -147.5 (tree walker); hop loop and ``core_irq`` -74.0
+     - not summed; 4,837 endpoints under 183.3 ps at 1,250 ps
+     - +10.8 (FF)
+     - as released
+     - as released
+     - 14,735
+     - ``12_grade_938_baseline.rst``
+   * - 937.5 MHz run 1: own pins
+     - ``d3fa6d7``
+     - GDS, sign-off slack and electrical pass
+     - +14.3 (func SS, sign-off)
+     - 0
+     - +13.3 (FF, sign-off)
+     - 0 after repair
+     - 0
+     - not read
+     - ``13_grade_938_closure.rst``
+   * - 937.5 MHz run 2: 800 MHz pins
+     - ``605dd76``
+     - GDS, sign-off slack and electrical pass, routed domain rule fails
+     - +6.9 (func SS, sign-off)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0 after repair
+     - 0
+     - not read
+     - ``13_grade_938_closure.rst``
+   * - 937.5 MHz run 3: clamp inputs restored
+     - ``40f60ea``
+     - GDS, routed floorplan check passes
+     - +0.6 (flow's extraction)
+     - 0
+     - +11.7 (flow's extraction)
+     - 0 after repair
+     - 0
+     - not read
+     - ``13_grade_938_closure.rst``
