@@ -148,6 +148,10 @@ exclusive region of the full core height with its own rows, separated from the
 switched rows by a gap of 1.08 um (20 sites) of empty sites, so that the VDD and
 VDD_SW rails and wells stay apart.
 
+The 937.5 MHz grade keeps the 800 MHz strip of 13.23 um (``aon_strip_width``
+in its settings), although its own always-on area would give 13.34 um. Its
+strip is 44.3% full placed and 46.2% routed.
+
 Its width is sized at 46% rather than at the 50% limit. Placement puts a buffer
 on every signal port next to its west-edge pin, so these buffers are counted in
 the strip. The ``reg_clk`` tree and hold repair add cells there after
@@ -264,8 +268,11 @@ found no access to it.
 Pins and taps
 -------------
 
-All signal pins are placed by query on the west edge, on M4 and M6. The supply
-pins are the bump landing pads on M9. Taps (``TAPCELL_ASAP7_75t_R``) are placed
+All signal pins are placed by query on the west edge, on M4 and M6. The
+937.5 MHz grade takes the 800 MHz pins from ``flow/gourami_hts_938/pins.tcl``
+instead, so that either grade fits the same top. ``make LEVEL=gourami_hts_938
+pins`` writes that file from the 800 MHz floorplan DEF with
+``scripts/pins_from_def.py``. The supply pins are the bump landing pads on M9. Taps (``TAPCELL_ASAP7_75t_R``) are placed
 every 25 um in a checkerboard and at both ends of every row, which keeps every
 cell within the kit's 30 um of a tap, also in the strip, whose rows are too
 short for inner taps.
@@ -497,6 +504,10 @@ below and fails if one is broken. The current placement passes all of them.
    * - ``power_intent``
      - the clamps named in ``flow/gourami_hts.upf`` exist and lie in the strip
      - 113 clamps
+   * - ``pin_file``
+     - where a level has a pin file, every pin of it in place (937.5 MHz grade
+       only)
+     - 266 pins of the grade, 0 moved
 
 The chain rule follows each scan input back through buffers to the flip-flop or
 port that feeds it. Until the chains are stitched (``scan_stitched`` 0), each
