@@ -148,10 +148,6 @@ exclusive region of the full core height with its own rows, separated from the
 switched rows by a gap of 1.08 um (20 sites) of empty sites, so that the VDD and
 VDD_SW rails and wells stay apart.
 
-The 937.5 MHz grade keeps the 800 MHz strip of 13.23 um (``aon_strip_width``
-in its settings), although its own always-on area would give 13.34 um. Its
-strip is 44.3% full placed and 46.2% routed.
-
 Its width is sized at 46% rather than at the 50% limit. Placement puts a buffer
 on every signal port next to its west-edge pin, so these buffers are counted in
 the strip. The ``reg_clk`` tree and hold repair add cells there after
@@ -159,6 +155,10 @@ placement, which the sizing cannot count, and the 4 points left below the limit
 take them. Sized at 50% without the port buffers, the strip of 11.83 um reached
 50.8% after routing. The figures below are those of the layout of commit
 ``6e92504`` (``make check-floorplan`` and ``make check-floorplan-routed``).
+
+The 937.5 MHz grade keeps the 800 MHz strip of 13.23 um (``aon_strip_width``
+in its settings), although its own always-on area would give 13.34 um. Its
+strip is 44.3% full placed and 46.2% routed.
 
 .. list-table::
    :header-rows: 1
