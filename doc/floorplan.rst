@@ -156,10 +156,6 @@ take them. Sized at 50% without the port buffers, the strip of 11.83 um reached
 50.8% after routing. The figures below are those of the layout of commit
 ``6e92504`` (``make check-floorplan`` and ``make check-floorplan-routed``).
 
-The 937.5 MHz grade keeps the 800 MHz strip of 13.23 um (``aon_strip_width``
-in its settings), although its own always-on area would give 13.34 um. Its
-strip is 44.3% full placed and 46.2% routed.
-
 .. list-table::
    :header-rows: 1
 
@@ -176,6 +172,10 @@ strip is 44.3% full placed and 46.2% routed.
    * - Density after routing
      - 46.0%
 
+The 937.5 MHz grade keeps the 800 MHz strip of 13.23 um (``aon_strip_width``
+in its settings), although its own always-on area would give 13.34 um. Its
+strip is 44.3% full placed and 46.2% routed.
+
 Synthesis can leave cells at the top, outside both units, such as the 64
 inverters that drove ``core_irq`` from its clamps in the netlist of the frozen
 RTL (the netlist of the final RTL has none). The floorplan gives such cells a
@@ -183,7 +183,9 @@ domain, and repair buffers are given one before each detailed placement, by
 one rule. A cell
 outside the units that is fed from a port or the always-on domain and feeds a
 port or an always-on input joins the strip, where a clamp's data input (its A
-pin) does not count as an always-on input but its enable (B) does. Every other
+pin) does not count as an always-on input but its enable (B) does. Repair may
+swap the two inputs of a clamp for speed, so each repair stage first puts the
+switched signal back on A. Every other
 new cell belongs to the switched region, so that a signal from ``u_core``
 reaches the always-on domain only through a clamp, and the clamp enables and
 the output ports are driven from VDD. When the rule counted no clamp input at
