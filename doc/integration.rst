@@ -414,6 +414,50 @@ the top scope (port buffers, clock trees, taps) take the supply of the region
 they are placed in. The script counts them, and the isolation rule catches any
 of them that carries a switched signal into the always-on domain.
 
+The 937.5 MHz grade
+-------------------
+
+The grade ``gourami_hts_938`` is the same block for SoCs whose ``sched_clk``
+runs at 937.5 MHz (1,066.7 ps). It is built from the same RTL, and its
+abstract has the same outline, the same signal pins in the same places, the
+same M9 landing pads and the same UPF, so one top floorplan takes either
+grade. Build its views with ``make LEVEL=gourami_hts_938 handoff``, which
+writes the same file names into ``build/gourami_hts_938/handoff/``. The cell
+in its Liberty and netlists is still ``gourami_hts``.
+
+What differs for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 937.5 MHz grade
+   * - ``sched_clk`` period
+     - 1,250 ps
+     - 1,066.7 ps
+   * - ``core_irq`` output delay you may use
+     - 680 ps
+     - 680 ps, now of a 1,066.7 ps cycle
+   * - ``sched_clk`` insertion delay in the SS view
+     - about 370 ps
+     - about 330 to 340 ps
+   * - Crossing bound inside the block
+     - 1,250 ps
+     - 1,066.7 ps, and 2,500 ps from ``reg_rst_n`` to ``reg_ack`` and
+       ``pwr_wake_req``
+   * - Timing views, netlists, SPEF, scan chain order
+     - the 800 MHz layout's
+     - the grade's own; use them as a set
+
+The register port, the peripheral interrupts, the power control and scan
+shift keep their clocks and budgets, so the bridge and the power manager see
+no difference. The scan chains have the same ports and lengths, but another
+order of flip-flops, so test patterns are made for each grade from its own
+``gourami_hts_scan_chains.txt``. The grade draws more power at the storm
+workload, because logic power scales with the clock and its SRAMs count at
+3.52 and 2.34 mW, so its supply figures are those of its own sign-off run.
+
 Known limits
 ------------
 
