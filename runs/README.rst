@@ -211,3 +211,13 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0
      - not read
      - ``13_grade_938_closure.rst``
+   * - 937.5 MHz whole sign-off with the record
+     - ``40f60ea``, ``make LEVEL=gourami_hts_938 signoff`` on a clean clone
+     - SIGNOFF PASS, 28 checks
+     - +6.9 (func SS)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - 15,191
+     - ``14_grade_938_signoff.rst``
