@@ -231,11 +231,10 @@ The 937.5 MHz grade
 -------------------
 
 The grade ``gourami_hts_938`` has its own func and off files in
-``constraints/gourami_hts_938/``. The func file creates ``sched_clk`` at
-1066.7 ps, the only place where the grade's period is set, keeps ``reg_clk``,
-the uncertainties, the case analysis and the environment, port and scan files
-of the 800 MHz level, and sources the grade's crossing file. The off file
-reads the func file and adds the case analysis of the clamp enable. Shift uses ``gourami_hts_shift.sdc`` as it stands,
+``constraints/gourami_hts_938/``. Like the 800 MHz files, each creates the
+clocks, here ``sched_clk`` at 1066.7 ps, and sets the case analysis of its
+mode. They keep ``reg_clk``, the uncertainties and the environment, port and
+scan files of the 800 MHz level, and source the grade's crossing file. Shift uses ``gourami_hts_shift.sdc`` as it stands,
 because both clocks run at 10000 ps there in either grade.
 
 The grade's crossing file sources ``gourami_hts_crossings.sdc``, so every
