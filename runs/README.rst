@@ -221,3 +221,15 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 15,191
      - ``14_grade_938_signoff.rst``
+   * - 937.5 MHz release run of release 1.1, six faults planted
+     - ``5635ac9``, ``make LEVEL=gourami_hts_938 signoff`` on a clean clone
+       with ``--release``
+     - SIGNOFF PASS, 30 checks, the lock among them; 6 of 6 faults caught;
+       record 22 of 22; own checks pass
+     - +6.9 (func SS)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - 15,191
+     - ``15_release_1_1.rst``
