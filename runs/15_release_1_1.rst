@@ -219,9 +219,82 @@ layout, and all passed:
 800 MHz grade (``gourami_hts``)
 -------------------------------
 
-``make signoff TOOL_THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release`` started
-at 14:33 on 2026-12-21 in a fresh clean clone of ``5635ac9`` beside the
-locked limits, with an empty ``build/``. It built every stage from 14:33 to
-14:42 and started its sign-off at 14:42. The run had not ended when this
-record was written, so the level has no verdict here yet and its release run
-is not finished.
+``make signoff TOOL_THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release`` ran in a
+fresh clean clone of ``5635ac9`` beside the locked limits, with an empty
+``build/``. It built synthesis, every layout stage, the GDS and the hand-off
+views from 14:33 to 14:42 on 2026-12-21 and started ``signoff run
+signoff/gourami_hts.toml --release -j 3`` at 14:42. Synthesis gave 91,581
+cells, the record's count, and the hand-off views matched the flat routed
+block within 5 ps at every port.
+
+At 18:14, five and a half hours into the session, the sign-off had passed
+every check that it had reached, and the run was stopped there so that this
+record could land within the session:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 101 s
+    PASS  size         2 of 2 items passed, 115 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  structure    6 of 6 items passed, 130 s
+    PASS  grid         9 of 9 items passed, 152 s
+    PASS  lvs          7 of 7 items passed, 565 s
+    PASS  equiv        6 of 6 items passed, 1881 s
+    PASS  crossings    17 of 17 items passed, 2526 s
+    PASS  parasitics   3 of 3 items passed, 6934 s
+    PASS  electrical   19 of 19 items passed, 6935 s
+    PASS  slack        63 of 63 items passed, 6944 s
+    PASS  corners      14 of 14 items passed, 6945 s
+    PASS  rtl          6 of 6 items passed, 7665 s
+    PASS  routing      6 of 6 items passed, 7749 s
+    PASS  macros       19 of 19 items passed, 8705 s
+    PASS  bench        16 of 16 items passed, 8781 s
+    PASS  coverage     3 of 3 items passed, 9090 s
+    PASS  power        4 of 4 items passed, 9163 s
+    PASS  ir           3 of 3 items passed, 9777 s
+    PASS  gatesim      24 of 24 items passed, 10856 s
+    PASS  drc          3 of 3 items passed, 12120 s
+
+Mutants, constrained, clocks, exceptions, sdc, goals, faults and record had
+not finished or not started, so the run gave no verdict, planted no fault,
+compared no figure with the record and ran none of the project's own checks.
+It is recorded as **not finished**, not as a pass. The first paths of its
+timing reports give +17.4 ps setup at func SS and +10.8 ps hold at FF, the
+record's figures, but the sign-off's own figures and the record comparison
+come only at the end of a run, so neither was judged. The 800 MHz level's
+release run at ``5635ac9`` is therefore still to run, alone on the machine,
+from a fresh clean clone.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Counts
+     - Flow
+     - Sign-off
+     - Own checks
+     - Whole run
+   * - 937.5 MHz
+     - ``TOOL_THREADS=4``, ``-j 4``
+     - 12:50 to 12:57
+     - 12:57 to 16:09 (faults 344 s)
+     - 16:09 to 16:15
+     - 3 h 25 min, exit 0
+   * - 800 MHz
+     - ``TOOL_THREADS=4``, ``-j 3``
+     - 14:33 to 14:42
+     - 14:42 to 18:14, stopped after drc
+     - not run
+     - not finished
+
+Not run
+-------
+
+The 800 MHz level's release run is not finished, as above: its mutants,
+constraint checks, planted faults, record comparison and own checks did not
+run at ``5635ac9``. The DRC deck ran on the sign-off's sample of 79 of the
+die's 392 windows in both levels.

@@ -233,3 +233,14 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 15,191
      - ``15_release_1_1.rst``
+   * - 800 MHz release run of release 1.1, not finished
+     - ``5635ac9``, ``make signoff`` on a clean clone with ``--release``
+     - 22 checks passed, the lock among them, to drc; stopped at the session's
+       end before mutants, the constraint checks, faults and record; no verdict
+     - +17.4 (func SS, first path of the report, not judged)
+     - 0
+     - +10.8 (FF, first path of the report, not judged)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - not read
+     - ``15_release_1_1.rst``
