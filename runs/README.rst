@@ -233,7 +233,7 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 15,191
      - ``15_release_1_1.rst``
-   * - 800 MHz release run of release 1.1, not finished
+   * - 800 MHz release run of release 1.1, second attempt, not finished
      - ``5635ac9``, ``make signoff`` on a clean clone with ``--release``
      - 22 checks passed, the lock among them, to drc; stopped at the session's
        end before mutants, the constraint checks, faults and record; no verdict
@@ -243,4 +243,16 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0
      - 0 beyond stock markers in 79 windows
      - not read
+     - ``15_release_1_1.rst``
+   * - 800 MHz release run of release 1.1, six faults planted
+     - ``5635ac9``, ``make signoff`` on a clean clone with ``--release``,
+       alone on the machine
+     - SIGNOFF PASS, 30 checks, the lock among them; 6 of 6 faults caught;
+       record 22 of 22; own checks pass
+     - +17.4 (func SS)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 beyond stock markers in 79 windows
+     - 14,735
      - ``15_release_1_1.rst``
