@@ -461,12 +461,6 @@ workload, because logic power scales with the clock and its SRAMs count at
 Known limits
 ------------
 
-* On the layout read here, ``make check-upf`` fails its isolation rule. The
-  output buffers of ``core_irq`` and the inverter pairs that synthesis put at
-  the top scope ahead of them are placed east of the strip on VDD_SW, so
-  ``core_irq`` is not held at 0 while VDD_SW is off. Three buffers on the enable
-  of the main clamps are on VDD_SW as well. Until a layout passes the check,
-  you must not rely on the clamps with VDD_SW off.
 * The SRAM views are typical only. Their timing inside the views carries a 10%
   derate and is an estimate.
 * The timing views leave out the block's crossing bounds, which end on

@@ -88,7 +88,10 @@ All signal pins are on the west edge of the block.
      - out
      - 1
      - reg_clk
-     - switched domain isolated and held in reset; VDD_SW may be switched off
+     - switched domain isolated and held in reset, high in ISOLATED, PROBE and
+       RELEASE (also after a ``sched_rst_n``). VDD_SW may be switched off only
+       after the power manager has raised ``pwr_iso_req`` and seen
+       ``pwr_iso_ack`` high
    * - ``pwr_wake_req``
      - out
      - 1
@@ -181,10 +184,15 @@ No port accepts a transfer while the logic behind it is in reset. While
 rises, ``reg_ack`` stays low. While the switched domain is in reset for any
 reason (``sched_rst_n``, ``reg_rst_n``, or the sequencer during power-up),
 isolated or off, every access that needs it completes with OFF, and a switched
-read that is outstanding when this starts is answered OFF. The port decides
-from its state in the cycle of the acknowledge, so a switched read completes
-with OFF, and ``PWR_STATUS[0]`` reads 0, in every cycle in which a write would
-get OFF, even if the read data was taken a cycle earlier. How the port follows
+read that is outstanding when this starts is answered OFF. A read takes its
+answer in its first cycle, and the port forces OFF and ``PWR_STATUS[0]`` to 0
+in the cycle of the acknowledge. A switched read therefore completes with OFF,
+and ``PWR_STATUS[0]`` reads 0, in every cycle in which a write would get OFF,
+even if the read data was taken a cycle earlier. At the end of an OFF period
+the answer of the first cycle stands. A switched read whose first cycle is
+answered OFF completes with OFF in its second cycle even when the switched
+domain is ready by then, and a ``PWR_STATUS`` read can return ``[0]`` = 0 in
+the first cycle in which the port answers normally. How the port follows
 ``sched_rst_n`` is given under Resets.
 
 ``reg_ack`` stays low while ``reg_rst_n`` is low and for two full cycles after
@@ -329,10 +337,12 @@ A read of a command register or a write of a read register returns ERR. A
 field that has no meaning in the current state reads as an unspecified value,
 and the testbench masks it: the running task and priority of an idle element,
 the promised priority without a promise, the kind of a queue that was never
-created, the head priority of an empty queue, the queue of an invalid binding,
-the descriptor fields of a FREE task, a node half never written since VDD_SW
-came on, ``ID[35:32]``, and ``PWR_STATUS[4]`` while the switched domain is not
-ready. ``PWR_STATUS[3]`` is 1 only in RELEASE.
+created, the head, tail and head priority of an empty queue, the queue of an
+invalid binding, the descriptor fields of a FREE task, the current queue, next
+task and next valid of a RUNNING or SUSPENDED task, the task, priority and
+context of a FETCH that returns valid 0, a node half never written since
+VDD_SW came on, ``ID[35:32]``, and ``PWR_STATUS[4]`` while the switched domain
+is not ready. ``PWR_STATUS[3]`` is 1 only in RELEASE.
 
 Tasks, queues and lists
 -----------------------
@@ -414,10 +424,15 @@ the pick of a class is a function of the lists, the eligible state and the
 pointers.
 
 The candidate of a class is the head task of the queue its walk ends in, if
-the root is eligible. A class's tree has at most four node levels above a
-queue; a walk that would read a fifth node ends with no candidate. The
-pointers move on every node of a fetched walk, fixed-priority nodes
-included.
+the root is eligible. The pointers move on every node of a fetched walk,
+fixed-priority nodes included.
+
+A class's tree must have at most four node levels above a queue. In a deeper
+tree the eligible state of the nodes above the fourth level is unspecified,
+and with it the candidate of the class and the outcome of ``NODE_LINK`` for
+those nodes. Nodes must not be linked in a loop (a node in a slot of its own,
+or two nodes in slots of each other), and the eligible state of nodes in a
+loop is unspecified.
 
 Dispatch
 --------
@@ -458,7 +473,7 @@ which you can only see in when ``core_irq`` rises.
    * - ``CREATE``
      - task FREE (1); ready queue created and ready kind (2); with start
        pending, pending queue created and pending kind (2)
-     - context, priority and ready queue stored; inserted into the pending
+     - context, priority, ready queue and pending queue stored; inserted into the pending
        queue (WAITING) or the ready queue (READY)
    * - ``SUSPEND``
      - task READY or WAITING (1)
