@@ -1219,6 +1219,184 @@ module gourami_hts_tb;
     hold_check_on = 1'b0;
   endtask
 
+  // watch the outputs across a short reg_rst_n pulse
+  // From the fall of reg_rst_n to the end of the case, every output is checked 1 ps after it changes and
+  // after each edge of reg_clk, so that a change between clock edges is seen as well.
+  localparam int PulseCases = 16;
+  localparam int PulseEdges [PulseCases] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3};
+  localparam realtime PulseFall [PulseCases] = '{0.3, 1.0, 1.6, 0.1, 2.0, 0.3, 1.2, 2.2, 0.6, 0.4, 1.5, 2.3, 0.9,
+                                                 0.6, 2.0, 1.4};
+  localparam realtime PulseRise [PulseCases] = '{0.5, 1.8, 2.1, 2.4, 2.25, 0.2, 1.0, 0.4, 2.3, 0.3, 2.0, 0.1, 1.3,
+                                                 0.6, 1.3, 2.2};
+  localparam logic [63:0] PulseEnable = 64'h0000_0000_5A5A_0000;
+  localparam int PulseAckEdge = 4;
+  localparam int PulseAckLimit = 40;
+
+  logic pulse_watch = 1'b0;
+  bit pulse_released;
+  bit pulse_iso_hold;
+  logic pulse_iso_last;
+  int pulse_edges;
+  bit pulse_seen [6];
+
+  always @(posedge reg_clk) if (pulse_watch && pulse_released) pulse_edges++;
+
+  function automatic string pulse_when();
+    if (!pulse_released) return "while reg_rst_n is low";
+    if (pulse_edges == 0) return "after reg_rst_n rose, before the first rising edge of reg_clk";
+    return $sformatf("after rising edge %0d of reg_clk since reg_rst_n rose", pulse_edges);
+  endfunction
+
+  // Report each kind of fault once a case, at the first time it is seen.
+  function automatic void pulse_fault(int kind, string message);
+    if (pulse_seen[kind]) return;
+    pulse_seen[kind] = 1'b1;
+    report_error(message);
+  endfunction
+
+  function automatic void pulse_check();
+    if ($isunknown({reg_ack, pwr_iso_ack, pwr_wake_req, core_irq}))
+      pulse_fault(0, $sformatf("unknown output %s: reg_ack %b, pwr_iso_ack %b, pwr_wake_req %b, core_irq %b",
+                               pulse_when(), reg_ack, pwr_iso_ack, pwr_wake_req, core_irq));
+    if (reg_ack !== 1'b0 && (!pulse_released || pulse_edges < 3))
+      pulse_fault(1, $sformatf("reg_ack %b %s; it must stay low up to rising edge 3", reg_ack, pulse_when()));
+    if (pwr_wake_req !== 1'b0)
+      pulse_fault(2, $sformatf("pwr_wake_req %b %s, though the reset clears every line", pwr_wake_req,
+                               pulse_when()));
+    if (core_irq !== 32'd0)
+      pulse_fault(3, $sformatf("core_irq 0x%08h %s, before the switched domain is ready", core_irq, pulse_when()));
+    if (pulse_iso_hold && pwr_iso_ack !== 1'b1)
+      pulse_fault(4, $sformatf("pwr_iso_ack %b %s, before the sequencer has probed the switched domain",
+                               pwr_iso_ack, pulse_when()));
+    if (!pulse_iso_hold && pwr_iso_ack !== pulse_iso_last) begin
+      if (pwr_iso_ack !== 1'b0)
+        pulse_fault(5, $sformatf("pwr_iso_ack rose again %s, after it had fallen", pulse_when()));
+      pulse_iso_last = pwr_iso_ack;
+    end
+  endfunction
+
+  always begin
+    wait (pulse_watch);
+    @(reg_ack or pwr_iso_ack or pwr_wake_req or core_irq or reg_rst_n or reg_clk);
+    #(0.001);
+    if (pulse_watch) pulse_check();
+  end
+
+  // A reg_rst_n pulse of any length is a full reset
+  // Element 0 holds a promise and line 0 is pending and enabled. reg_rst_n falls fall_phase after a rising
+  // edge of reg_clk and rises rise_phase after the last of the edges that it spans (after its fall if it spans
+  // none). While it is low the requester raises a write of IRQ_ENABLE and holds it until acknowledged.
+  task automatic reg_pulse_case(input int edges, input realtime fall_phase, input realtime rise_phase);
+    realtime low_time;
+    realtime request_delay;
+    string spanned;
+    int waited;
+    int cycles;
+    int ack_edge;
+    logic [1:0] status;
+    logic [63:0] value;
+    logic [63:0] pending;
+    logic [63:0] enable;
+    logic [63:0] control;
+    logic [63:0] inflight;
+    int queues[$];
+    int tasks[$];
+    int lines[$];
+
+    low_time = RegPeriod * edges + rise_phase - fall_phase;
+    request_delay = edges == 0 ? low_time / 2.0 : (RegPeriod - fall_phase) / 2.0;
+    spanned = edges == 1 ? "1 rising edge" : $sformatf("%0d rising edges", edges);
+    begin_step($sformatf("reg_rst_n low for %0.2f ns across %s of reg_clk, falling %0.2f ns after one", low_time,
+                         spanned, fall_phase));
+
+    // a promise out and an enabled line pending
+    build_single_class(0, 10);
+    write_reg(AddrQueue, queue_data(30, KindPending, 0, 0));
+    write_reg(AddrBind, bind_data(8, 30, 1'b1));
+    create_task(600, 90, 10, 1'b0, 0);
+    write_reg(AddrIrqEnable, 64'hF0F1);
+    pulse_line(0, 1);
+    wait_irq(0, waited);
+    check_irq(32'h1, "before reg_rst_n");
+    check_reg(AddrIrqPending, 64'h1, '1, "IRQ_PENDING before reg_rst_n");
+    check_reg(AddrPwrStatus, 64'h01, 64'h27, "PWR_STATUS before reg_rst_n");
+
+    // pulse reg_rst_n with the write raised while it is low
+    @(posedge reg_clk);
+    #(fall_phase);
+    pulse_released = 1'b0;
+    pulse_iso_hold = 1'b1;
+    pulse_edges = 0;
+    foreach (pulse_seen[kind]) pulse_seen[kind] = 1'b0;
+    pulse_watch = 1'b1;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(request_delay);
+        access_serial++;
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = AddrIrqEnable;
+        reg_wdata = PulseEnable;
+      end
+      begin
+        if (edges == 0) #(low_time);
+        else begin
+          repeat (edges) @(posedge reg_clk);
+          #(rise_phase);
+        end
+        reg_rst_n = 1'b1;
+        pulse_released = 1'b1;
+      end
+    join
+
+    // The write completes at the first rising edge at which reg_ack is high.
+    cycles = 0;
+    do begin
+      @(posedge reg_sample);
+      cycles++;
+      if (cycles > PulseAckLimit)
+        fail_now($sformatf("write held across reg_rst_n not acknowledged in %0d reg_clk cycles", PulseAckLimit));
+    end while (reg_ack !== 1'b1);
+    ack_edge = pulse_released ? pulse_edges + 1 : 0;
+    status = reg_status;
+    value = reg_rdata;
+    @(posedge reg_clk);
+    if (ack_edge != PulseAckEdge || status !== StatusOk || value !== 64'd0)
+      report_error($sformatf("write of IRQ_ENABLE held across reg_rst_n completed at rising edge %0d after the release with status %0d and reg_rdata 0x%016h, expected edge %0d with OK",
+                             ack_edge, status, value, PulseAckEdge));
+
+    // The sequencer probes the switched domain before it opens the clamps.
+    port_access(1'b0, AddrPwrStatus, 64'd0, value, status, cycles);
+    if (status !== StatusOk || value[PwrReady] !== 1'b0 || value[PwrIsoAck] !== 1'b1)
+      report_error($sformatf("PWR_STATUS right after the held write: status %0d, 0x%02h, expected the switched domain not ready and pwr_iso_ack high",
+                             status, value[7:0]));
+    pulse_iso_last = pwr_iso_ack;
+    pulse_iso_hold = 1'b0;
+    cycles = 0;
+    while (value[PwrReady] !== 1'b1) begin
+      read_reg(AddrPwrStatus, value);
+      cycles++;
+      if (cycles > ReadyLimit) fail_now("switched domain not ready after a reg_rst_n pulse");
+    end
+    repeat (2) @(posedge reg_sample);
+    if (pwr_iso_ack !== 1'b0) report_error("pwr_iso_ack high with the switched domain ready");
+
+    // Only the held write may change an always-on register.
+    read_reg(AddrIrqPending, pending);
+    read_reg(AddrIrqEnable, enable);
+    read_reg(AddrIrqCtrl, control);
+    read_reg(AddrIrqInflight, inflight);
+    if (pending !== 64'd0 || enable !== PulseEnable || control !== 64'd0 || inflight !== 64'd0)
+      report_error($sformatf("after the pulse IRQ_PENDING 0x%016h, IRQ_ENABLE 0x%016h, IRQ_CTRL 0x%016h, IRQ_INFLIGHT 0x%016h; expected IRQ_ENABLE 0x%016h from the held write and the rest 0",
+                             pending, enable, control, inflight, PulseEnable));
+    queues = '{10, 30};
+    tasks = '{600};
+    lines = '{8};
+    check_wiped(queues, tasks, lines);
+    pulse_watch = 1'b0;
+  endtask
+
   task automatic run_reg_reset();
     realtime fall_time;
     realtime rise_time;
@@ -1285,6 +1463,10 @@ module gourami_hts_tb;
     write_reg(AddrQueue, queue_data(31, KindPending, 0, 0), StatusOff);
     wait_ready();
     check_reg(queue_addr(31), 64'h0, 64'h1, "queue written while the sequencer was in reset");
+
+    // pulses across three rising edges of reg_clk and fewer, each at several phases
+    for (int index = 0; index < PulseCases; index++)
+      reg_pulse_case(PulseEdges[index], PulseFall[index], PulseRise[index]);
 
     begin_step("block works after the resets");
     prove_dispatch(1, 11, 601, 45);
@@ -2029,6 +2211,64 @@ module gourami_hts_tb;
     check_irq(32'd0, "after the candidate was fetched");
   endtask
 
+  // A node child numbered 128 or more names no node
+  // Node 41 sits in slot 0 of node 40, the root of class 0, over ready queue 42. Slot 0 of node 40 is then
+  // written to name node 169, which is node 41 plus 128, so node 40 loses its only eligible child. Task 11
+  // waits behind task 10, so that queue 42 stays full whichever task a FETCH takes.
+  task automatic check_node_child_range();
+    logic [63:0] value;
+    int waited;
+
+    begin_step("clean block for a node child numbered 128 or more");
+    @(negedge sched_clk);
+    #(sched_period / 4.0);
+    pulse_sched_reset(4 * sched_period);
+    await_recovery();
+    clear_tree();
+
+    begin_step("class 0 with node 41 in slot 0 of node 40 over ready queue 42");
+    for (int element = 1; element < 32; element++) write_reg(AddrClass, class_data(element, 3));
+    for (int slot = 0; slot < 8; slot++) begin
+      tree_child[40][slot] = queue_child(255);
+      tree_child[41][slot] = queue_child(255);
+    end
+    tree_child[40][0] = node_child(41);
+    tree_child[41][0] = queue_child(42);
+    tree_node_set(40);
+    tree_node_set(41);
+    tree_node_link(40, 0, 0, 1'b1, 0);
+    tree_node_link(41, 40, 0, 1'b0, 0);
+    tree_queue(42, 41, 0);
+    create_task(10, 5, 42, 1'b0, 0);
+    wait_irq(0, waited);
+    create_task(11, 4, 42, 1'b0, 0);
+    queue_count[42] = 2;
+    settle(20);
+    check_irq(32'h1, "with tasks 10 and 11 ready below node 41");
+
+    begin_step("slot 0 of node 40 names node 169");
+    tree_child[40][0] = 9'h0A9;
+    write_reg(AddrNodeSet, node_set_data(40, 0, node_payload(PolicyFixed, 16'd0, tree_child[40][3], tree_child[40][2],
+                                                             tree_child[40][1], tree_child[40][0])));
+    settle(20);
+    read_reg(fetch_addr(0), value);
+    settle(20);
+    @(negedge reg_clk);
+    if (value[0] !== 1'b0 || core_irq !== 32'h0)
+      report_error($sformatf("FETCH of element 0 read 0x%016h (task %0d), then core_irq 0x%08h: node 169 names no node, so class 0 has no candidate and the FETCH returns valid 0 and clears the promise",
+                             value, value[10:1], core_irq));
+    tree_node_link(40, 0, 0, 1'b1, 0);
+    settle(20);
+    check_reg(AddrError, 64'd0, '1, "ERROR after a NODE_LINK of node 40, which node 41 no longer makes eligible");
+
+    // Delete the tasks and return the elements to their classes.
+    write_reg(AddrDelete, task_data(10));
+    write_reg(AddrDelete, task_data(11));
+    queue_count[42] = 0;
+    for (int element = 1; element < 32; element++) write_reg(AddrClass, class_data(element, element / 8));
+    settle(20);
+  endtask
+
   task automatic run_tree();
     clear_tree();
     begin_step("four classes of eight elements");
@@ -2042,6 +2282,7 @@ module gourami_hts_tb;
 
     for (int class_id = 0; class_id < 4; class_id++)
       lost_candidate(class_id, 4 * (28 + class_id) + 3, 8 * ((28 + class_id + 13) % 32) + 6, 1020 + class_id);
+    check_node_child_range();
     check_reg(AddrError, 64'd0, 64'h1, "ERROR at the end");
   endtask
 
