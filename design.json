@@ -4,6 +4,7 @@
     "rtl/hts_sync.sv",
     "rtl/hts_icg.sv",
     "rtl/hts_async_flop.sv",
+    "rtl/hts_reset_sync.sv",
     "rtl/hts_clamp.sv",
     "rtl/hts_sram_desc.sv",
     "rtl/hts_sram_link.sv",

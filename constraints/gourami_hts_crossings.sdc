@@ -1,8 +1,7 @@
 # Gourami-HTS clock-domain crossings and asynchronous inputs
 
 # sched_clk and reg_clk are asynchronous. Every path between them, and from the two reset inputs, is bounded to one
-# sched_clk period of the mode from the launching clock pin with clock latency ignored, and has no hold check. In
-# shift the period is 10 ns, which leaves the reset-to-output paths room for the 4 ns output budget of that mode.
+# sched_clk period of the mode from the launching clock pin with clock latency ignored, and has no hold check.
 set crossing_bound [get_property [get_clocks sched_clk] period]
 
 # Write side to switched domain
@@ -65,7 +64,8 @@ set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports sched_rst_n]
 set_false_path -hold -from [get_ports sched_rst_n] ;# asynchronous input
 
-# reg_rst_n, into the always-on reset synchronizer, the clamp enable that it sets asynchronously and the acknowledge
-# that it gates.
+# reg_rst_n, into the asynchronous clear and set of the always-on reset synchronizer and the set of the clamp enable,
+# and nowhere else. Its assertion reaches reg_ack, pwr_wake_req and the always-on registers only through the set arc
+# of the synchronizer's second stage, which the timer does not follow.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous input

@@ -151,9 +151,14 @@ The two clocks are asynchronous and never grouped. Every path between them,
 and every path from a reset input, is bounded by ``set_max_delay 1250
 -ignore_clock_latency`` (one ``sched_clk`` period from the launching clock
 pin) and has its hold check removed by ``set_false_path -hold``. Paths from the
-resets through the asynchronous set and clear pins of the two always-on
-flip-flops are bounded by the same exception. There are no other false
-paths and no multicycle paths.
+resets through the asynchronous set and clear pins of the four always-on
+flip-flops (the two stages of the reset synchronizer, the clamp enable and
+the switched-reset latch) are bounded by the same exception. Neither reset
+reaches a data pin or an output directly. The assertion of ``reg_rst_n``
+reaches ``reg_ack``, ``pwr_wake_req`` and the always-on registers only
+through the set arc of the synchronizer's second stage, which the timer does
+not follow, and the synchronizer's release is an ordinary ``reg_clk`` path.
+There are no other false paths and no multicycle paths.
 
 Each reset input also has an input delay of 0 on the clock of the domain that
 it resets (``reg_rst_n`` on ``reg_clk``, ``sched_rst_n`` on ``sched_clk``).
@@ -220,8 +225,8 @@ unconstrained.
    * - ``reg_rst_n``
      - input
      - from the port
-     - asynchronous, into the always-on reset synchronizer, the clamp enable
-       that it sets asynchronously and the acknowledge that it gates
+     - asynchronous, into the clear and set of the always-on reset
+       synchronizer and the set of the clamp enable
 
 Every exception has its reason in a comment right above it, and each hold
 false path repeats it in a short comment after it. The case analysis of each
@@ -242,10 +247,7 @@ crossing in the table above is bounded at one ``sched_clk`` period, 1066.7 ps,
 in both directions. A ``reg_clk`` bound would not do for the pointers,
 because the read pointer can advance in consecutive ``sched_clk`` cycles, and
 a write side that samples it up to 2500 ps late can see a value two steps
-apart. One exception is added. ``reg_rst_n`` reaches ``reg_ack`` and
-``pwr_wake_req`` through always-on gates alone, so these two reset-to-output
-paths are bounded at the ``reg_clk`` period, 2500 ps. The exception names
-both ends and therefore replaces the ``sched_clk`` bound on them only.
+apart. The grade adds no exception of its own.
 
 Names
 -----

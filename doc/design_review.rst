@@ -380,6 +380,42 @@ Found later
        Off the head, the model's bank reads now equal the trace's for 154
        of 156 list operations in ``review.hex``, against 74 before. Found
        by reading the RTL for mutant 96.
+   * - LF-10
+     - high
+     - The block is READY with a promise on element 0, line 0 pending and
+       enabled, and a write of ``IRQ_ENABLE`` held through a ``reg_rst_n``
+       pulse across one ``reg_clk`` edge or none. The always-on reset came
+       from a two-stage synchronizer of ``reg_rst_n``, so it asserted only at
+       the second edge after the fall, and never for a pulse that no edge
+       sampled. ``reg_ack`` and ``pwr_wake_req`` rose with ``reg_rst_n``,
+       the held write completed at the first edge after the release and was
+       then cleared, and the clamps opened on the old promise for a few
+       cycles. A pulse of 0.2 to 0.8 ns between two edges reset the switched
+       domain alone and kept every always-on register.
+     - The always-on reset is a two-stage reset synchronizer whose stages
+       ``reg_rst_n`` clears and sets asynchronously (``hts_reset_sync``),
+       kept out of scan. It asserts as ``reg_rst_n`` falls, is released at
+       the second edge after the rise, and gates ``reg_ack``,
+       ``pwr_wake_req``, the port's pushes and writes and
+       ``PWR_STATUS[0]`` directly.
+     - ``+test=reg_reset``: 16 pulses across 0, 1, 2 and 3 rising edges at
+       several phases, each with a promise out, an enabled line pending and
+       a held write, with the outputs watched between clock edges. Failed
+       before the mend in every case across 0 to 2 edges.
+   * - LF-11
+     - low
+     - Node 40 is the root of class 0 with node 41 in slot 0 over ready
+       queue 42, which holds task 10. A ``NODE_SET`` of node 40 then names
+       node 169 (child 0x0A9) in slot 0. The ``NODE_SET`` lookup matched a
+       node child by bits [6:0] alone, so node 169 counted as node 41, and a
+       FETCH returned task 10. ``NODE_LINK`` compares all nine bits, so the
+       outcome depended on the order of the commands.
+     - The ``NODE_SET`` lookup takes a node child numbered 128 or more as
+       naming no node, so its slot stays ineligible and no attached bit
+       changes.
+     - ``+test=tree``, last step: the FETCH returns valid 0 and a
+       ``NODE_LINK`` of node 40 completes without error. Failed before the
+       mend.
 
 Speed grade 937.5 MHz
 ---------------------
@@ -432,8 +468,9 @@ found sound.
        to 2,500 ps of skew ``reg_clk`` can sample 0111, see room and
        overwrite an unread command.
      - Every pointer and one-bit crossing, in both directions, is bounded at
-       the shorter period, 1,066.7 ps. Only the reset-to-output paths inside
-       the always-on domain move to the ``reg_clk`` bound.
+       the shorter period, 1,066.7 ps. No reset reaches an output through a
+       path that the timer follows (LF-10), so no exception takes the
+       ``reg_clk`` bound.
      - The grade's crossing constraints with their reasons (the constraints
        document); sign-off's crossings, exceptions and slack checks in the
        grade's whole run (``runs/14_grade_938_signoff.rst``)

@@ -611,7 +611,8 @@ not acknowledged. A line that is high while ``reg_rst_n`` is released is not
 captured until it falls and rises again.
 
 ``pwr_wake_req`` is high while ``pwr_iso_ack`` is high and any line is both
-pending and enabled.
+pending and enabled, and low while the always-on unit is in reset (see
+Resets).
 
 Power sequence
 --------------
@@ -693,6 +694,18 @@ Resets
        accesses OFF, drops the command FIFO, answers an outstanding read OFF,
        returns in-flight lines to pending, clears ``IRQ_CTRL[0]`` and runs
        PROBE and RELEASE again. The always-on registers keep their values.
+
+The always-on unit takes a fall of ``reg_rst_n`` asynchronously, so a low pulse
+of any length is a full reset, even one that no rising edge of ``reg_clk``
+samples. From the fall, ``reg_ack`` and ``pwr_wake_req`` are low, the clamps
+are engaged and ``pwr_iso_ack`` is high. The always-on registers are cleared
+at the first rising edge of ``reg_clk`` after the fall, or after the release
+if the pulse spans none, and the reset holds until the second rising edge
+after ``reg_rst_n`` rises. The sequencer then starts from ISOLATED, so
+``pwr_iso_ack`` stays high until it has run PROBE and RELEASE again. An access
+that you hold through the reset is the only change to the registers. It
+completes at the fourth rising edge after the release at the earliest, and an
+always-on write completes exactly there.
 
 The always-on unit latches a fall of ``sched_rst_n`` asynchronously, so a low
 pulse of any length is kept, and reads the latch only through a two-stage

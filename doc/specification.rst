@@ -55,13 +55,26 @@ Level, domains and clocks
      - 10 ns (100 MHz)
      - own domain
 
-Every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has
-an asynchronous one. Each domain's reset passes a two-stage synchronizer
-(``hts_sync``) in that domain. Two always-on flip-flops are set
-asynchronously and kept out of scan: the clamp enable, set by ``reg_rst_n``,
-so that the clamps hold with no clock running, and the switched-reset latch,
-cleared by ``sched_rst_n``, so that a reset pulse of any length reaches the
-always-on unit.
+Every scanned flip-flop uses a synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous one. The switched domain's reset passes a
+two-stage synchronizer (``hts_sync``) on ``sched_clk``. The always-on reset
+passes a two-stage reset synchronizer (``hts_reset_sync``) on ``reg_clk``,
+whose stages ``reg_rst_n`` clears and sets asynchronously. The reset therefore
+asserts as ``reg_rst_n`` falls, so a low pulse of any length resets the
+always-on unit, and it is released at the second rising edge of ``reg_clk``
+after ``reg_rst_n`` rises. The always-on registers take it at the next
+rising edge, so it also gates ``reg_ack``, ``pwr_wake_req``, the port's
+pushes and register writes and ``PWR_STATUS[0]`` directly from the moment it
+asserts. A fall close to a clock edge can leave some always-on registers
+unresolved at that edge. The reset then holds for at least two more edges,
+and every output of the unit is gated by it, clamped or passed through a
+synchronizer in the meantime.
+
+Four always-on flip-flops are set or cleared asynchronously and kept out of
+scan: the two stages of the reset synchronizer, the clamp enable, set by
+``reg_rst_n`` so that the clamps hold with no clock running, and the
+switched-reset latch, cleared by ``sched_rst_n`` so that a reset pulse of any
+length reaches the always-on unit.
 
 The switched domain's reset is the sequencer's reset hold alone, passed
 through the switched reset synchronizer. ``reg_rst_n`` asserts the hold, so a
@@ -125,8 +138,9 @@ Units
        ``hts_sram_node``
      - the macro and its clock gate
    * - cell wrappers
-     - ``hts_icg``, ``hts_sync``
-     - clock gate and synchronizer
+     - ``hts_icg``, ``hts_sync``, ``hts_reset_sync``, ``hts_async_flop``
+     - clock gate, synchronizer, reset synchronizer and flip-flop with
+       asynchronous set and clear
 
 Memories
 --------
@@ -448,6 +462,11 @@ Crossings
      - port
      - ``reg_clk``
      - asynchronous latch in ``u_aon``, read only by a two-stage synchronizer
+   * - ``reg_rst_n``
+     - port
+     - ``reg_clk``
+     - two-stage reset synchronizer in ``u_aon``, set asynchronously and
+       released on ``reg_clk``
 
 Size
 ----
@@ -500,7 +519,8 @@ Scan
 Chain 0 holds the always-on flip-flops on ``reg_clk``; chains 1 to 7 hold the
 switched ones on ``sched_clk``. Flip-flops are swapped for scan flip-flops
 after the floorplan and stitched by location after the first global
-placement. The clamp enable and the switched-reset latch are not scanned. No
+placement. The two stages of the always-on reset synchronizer, the clamp
+enable and the switched-reset latch are not scanned. No
 chain ends on the first stage of a synchronizer. Clock gates take
 ``scan_en`` as their test enable, and ``test_mode`` holds the clamps open.
 
@@ -509,9 +529,10 @@ RTL freeze
 
 The RTL was frozen at the content of commit ``3c5125b``, and the outline was
 fixed at the same time (see the floorplan document). The last change to
-``rtl/`` is ``159985b``, the fixes LF-4 and LF-5 of the sign-off review. From
-here on an RTL change needs a reason from a sign-off report, a review finding
-or a failing test, and its commit message names that reason.
+``rtl/`` mends LF-10 and LF-11 of the design review, the always-on reset and
+the node number in ``NODE_SET``. An RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit message names that
+reason.
 
 Speed grade 937.5 MHz
 ---------------------

@@ -83,10 +83,10 @@ module hts_aon (
   logic [63:0] pwr_status;
 
   // Synchronize the reset
-  hts_sync u_rst_sync (
-    .clk (reg_clk),
-    .d   (~reg_rst_n),
-    .q   (rst)
+  hts_reset_sync u_rst_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .rst   (rst)
   );
 
   // Sequencer
@@ -204,20 +204,20 @@ module hts_aon (
   );
 
   // Request a wake-up
-  // reg_rst_n gates the request so that it is known from time 0, before the
-  // synchronized reset has cleared the lines.
-  assign pwr_wake_req = reg_rst_n && pwr_iso_ack && (pending & enable) != 64'd0;
+  // The reset gates the request, because the lines are cleared only at the
+  // first clock edge that it spans.
+  assign pwr_wake_req = !rst && pwr_iso_ack && (pending & enable) != 64'd0;
 
   // Serve the register port
   // The port answers, pushes and reports PWR_STATUS[0] on this one flag, which
-  // sees sched_rst_n only through the sequencer's synchronizer.
-  assign served = ready && !sched_reset;
+  // sees sched_rst_n only through the sequencer's synchronizer. The reset
+  // clears it at once, because ready falls only at the next clock edge.
+  assign served = ready && !sched_reset && !rst;
   assign pwr_status = {58'd0, convert_enable, empty, releasing, pwr_iso_ack, pwr_iso_req, served};
 
   hts_aon_port u_port (
     .clk             (reg_clk),
     .rst             (rst),
-    .reg_rst_n       (reg_rst_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),

@@ -3,7 +3,6 @@
 module hts_aon_port (
   input  logic        clk,
   input  logic        rst,
-  input  logic        reg_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -44,6 +43,7 @@ module hts_aon_port (
   } state_t;
 
   state_t      state;
+  logic        opened;
   logic        open;
   logic        off;
   logic        is_always_on;
@@ -92,9 +92,8 @@ module hts_aon_port (
 
   // Acknowledge the access
   // The port opens a cycle after the synchronized reset ends, so reg_ack stays
-  // low for two full cycles after reg_rst_n rises. reg_rst_n itself gates only
-  // the output, because the synchronized reset arrives two cycles after it
-  // falls. The registers behind the port are reset by then.
+  // low for two full cycles after reg_rst_n rises. The reset also gates the
+  // output, because it asserts between clock edges.
   always_comb begin
     case (state)
       IDLE: complete = reg_req && open && reg_we && write_ack;
@@ -104,7 +103,7 @@ module hts_aon_port (
     endcase
   end
 
-  assign reg_ack = complete && reg_rst_n;
+  assign reg_ack = complete && !rst;
 
   // Answer reads by the port's state in the acknowledge cycle
   // Read data is captured at least a cycle before the acknowledge. A switched
@@ -150,10 +149,12 @@ module hts_aon_port (
     end
   end
 
-  // Open the port one cycle after the reset
+  // Open the port one cycle after the reset, and close it as the reset asserts
   always_ff @(posedge clk) begin
-    open <= !rst;
+    opened <= !rst;
   end
+
+  assign open = opened && !rst;
 
   // Track the access
   always_ff @(posedge clk) begin

@@ -869,7 +869,9 @@ module hts_tree (
     end
   end
 
-  assign cfg_child_linked = cfg_child[8] ? queue_linked[cfg_child[7:0]] : node_linked[cfg_child[6:0]];
+  // Take a node child numbered 128 or more as naming no node, which also keeps its slot ineligible and every
+  // attached bit unchanged
+  assign cfg_child_linked = cfg_child[8] ? queue_linked[cfg_child[7:0]] : !cfg_child[7] && node_linked[cfg_child[6:0]];
   assign cfg_child_parent = cfg_child[8] ? x_parent1 : x_parent2;
   assign cfg_child_slot = cfg_child[8] ? x_slot1 : x_slot2;
   assign cfg_child_eligible = cfg_child[8] ? hp_nonempty : node_eligible[cfg_child[6:0]];

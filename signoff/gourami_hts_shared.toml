@@ -128,7 +128,7 @@ reason = "the clamp enable is set asynchronously so that the clamps hold from ti
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-reason = "always-on reset through a two-stage synchronizer in the always-on domain"
+reason = "always-on reset, set at once and released through a two-stage reset synchronizer in the always-on domain"
 
 [[crossing]]
 scheme = "static"
