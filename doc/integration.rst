@@ -154,8 +154,9 @@ functional operation, because ``test_mode`` holds every clamp open.
 Resets
 ------
 
-Both reset inputs are active low and asynchronous. ``reg_rst_n`` passes a
-two-stage ``reg_clk`` synchronizer. ``sched_rst_n`` is latched in the always-on
+Both reset inputs are active low and asynchronous. ``reg_rst_n`` resets the
+always-on unit as it falls and is released through a two-stage ``reg_clk``
+reset synchronizer. ``sched_rst_n`` is latched in the always-on
 unit and read through a ``reg_clk`` synchronizer, and the sequencer then
 resets the scheduler through a ``sched_clk`` synchronizer. So ``reg_clk`` must
 run for either reset to act, and ``sched_clk`` for the scheduler to leave
@@ -169,10 +170,11 @@ reset.
      - Rules
    * - ``reg_rst_n``
      - the always-on unit, and the scheduler through the sequencer
-     - Assert it at power-up of VDD. The clamps engage at once without a
-       clock. ``reg_ack`` stays low while it is low and for two ``reg_clk``
-       cycles after it rises. The scheduler leaves reset only after the
-       sequencer has probed it, which needs ``sched_clk``.
+     - Assert it at power-up of VDD. A low pulse of any length is a full
+       reset. The clamps engage at once without a clock. ``reg_ack`` stays
+       low while it is low and for two ``reg_clk`` cycles after it rises.
+       The scheduler leaves reset only after the sequencer has probed it,
+       which needs ``sched_clk``.
    * - ``sched_rst_n``
      - the scheduler, through the sequencer
      - A low pulse of any length is kept. The register port sees it through a
@@ -444,8 +446,7 @@ What differs for you:
      - about 330 to 340 ps
    * - Crossing bound inside the block
      - 1,250 ps
-     - 1,066.7 ps, and 2,500 ps from ``reg_rst_n`` to ``reg_ack`` and
-       ``pwr_wake_req``
+     - 1,066.7 ps
    * - Timing views, netlists, SPEF, scan chain order
      - the 800 MHz layout's
      - the grade's own; use them as a set
