@@ -256,3 +256,26 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 beyond stock markers in 79 windows
      - 14,735
      - ``15_release_1_1.rst``
+   * - 800 MHz record run of the new layout (LF-10, LF-11)
+     - ``c2b24e7``, ``make signoff`` on a clean clone with ``--record``
+     - SIGNOFF PASS, 28 checks, the lock among them; record written; own
+       checks pass
+     - +27.0 (func SS)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 violations
+     - 14,835
+     - ``16_lf10_lf11_layout.rst``
+   * - 937.5 MHz record run of the new layout (LF-10, LF-11)
+     - ``c2b24e7``, ``make LEVEL=gourami_hts_938 signoff`` on a clean clone
+       with ``--record``
+     - SIGNOFF PASS, 28 checks, the lock among them; record written; own
+       checks pass
+     - +14.7 (func SS)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 violations
+     - 15,102
+     - ``16_lf10_lf11_layout.rst``
