@@ -2,11 +2,11 @@ Gourami-HTS timing constraints
 ==============================
 
 ``gourami_hts`` is timed flat, in three modes, from the SDC files in
-``constraints/``. The 937.5 MHz grade differs in its period and one bound, as
-its own section below gives. The files are in picoseconds and femtofarads.
-Each mode has one file that you read with ``read_sdc``. It creates the
-clocks, sets the case analysis of the mode and then sources the shared files
-in this order:
+``constraints/``. The 937.5 MHz grade differs only in its period, which also
+sets its crossing bound, as its own section below gives. The files are in
+picoseconds and femtofarads. Each mode has one file that you read with
+``read_sdc``. It creates the clocks, sets the case analysis of the mode and
+then sources the shared files in this order:
 
 .. list-table::
    :header-rows: 1

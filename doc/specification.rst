@@ -581,11 +581,11 @@ by synthesis at the new period, which puts more of the logic in SLVT, and by
 repair at the slow corner, without useful skew. The share of SLVT cells stays
 under 28%, about 28,700 cells.
 
-Every Gray pointer and one-bit crossing, in both directions, is bounded at
-one ``sched_clk`` period, 1,066.7 ps, because the read pointer can advance in
-consecutive ``sched_clk`` cycles. Only ``reg_rst_n`` to ``reg_ack`` and
-``pwr_wake_req``, which stay inside the always-on domain, take the
-``reg_clk`` period (see the constraints document).
+Every crossing of the grade, in both directions, is bounded at one
+``sched_clk`` period, 1,066.7 ps, because the read pointer can advance in
+consecutive ``sched_clk`` cycles. Every path from a reset input has the same
+bound, and the grade adds no exception of its own (see the constraints
+document).
 
 Logic power scales with the clock. The SRAMs count at the specification's
 figures scaled to 937.5 MHz: 3.52 mW for each 256x64 and 2.34 mW for each
