@@ -465,50 +465,64 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` holds the placed design and the settings to the rules
-below and fails if one is broken. The current placement passes all of them.
+below and fails if one is broken. The placements of both grades, built from
+the design files of commit ``c2b24e7``, pass all of them with the figures
+below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Requirement
-     - Placed figure
+     - 800 MHz
+     - 937.5 MHz
    * - ``utilization``
      - within 4 points of 56%, every cell placed
-     - 54.4%
+     - 54.6%
+     - 55.3%
    * - ``strip_density``
      - at most 50%
-     - 47.6%
+     - 43.9%
+     - 44.1%
    * - ``strip_members``
      - strip cells in the always-on group and no other
+     - 0 faults
      - 0 faults
    * - ``keepouts``
      - no cell in an SRAM halo or a blockage
      - 0 cells
+     - 0 cells
    * - ``pins``
      - signal pins on the west edge on M4 or M6, supply pins on M9
+     - 266 pins
      - 266 pins
    * - ``macros``
      - 11 SRAMs in the planned columns, order and orientations
      - 0 faults
+     - 0 faults
    * - ``signal_layers``
      - signal layers M2 to M7, no signal wire above M7
+     - 0 faults
      - 0 faults
    * - ``scan``
      - no plain flip-flop, every scan enable from ``scan_en``, chains within
        their domain once stitched
-     - 17,787 scan flip-flops, 8 chains
+     - 17,791 scan flip-flops, 8 chains
+     - 17,791 scan flip-flops, 8 chains
    * - ``domain_drivers``
      - always-on inputs driven from the always-on domain or a port, or from
        the switched domain into a clamp's data input, and output ports driven
        from the always-on domain
-     - 15,164 inputs, 0 faults
+     - 15,795 inputs, 0 faults
+     - 15,019 inputs, 0 faults
    * - ``power_intent``
      - the clamps named in ``flow/gourami_hts.upf`` exist and lie in the strip
+     - 113 clamps
      - 113 clamps
    * - ``pin_file``
      - where a level has a pin file, every pin of it in place (937.5 MHz grade
        only)
+     - no pin file
      - 266 pins of the grade, 0 moved
 
 The chain rule follows each scan input back through buffers to the flip-flop or

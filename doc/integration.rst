@@ -350,22 +350,28 @@ inverts once for every flip-flop in it.
    * - Chain
      - Clock
      - Domain
-     - Flip-flops, read on the layout
+     - Flip-flops
    * - 0
      - ``reg_clk``
      - always on
-     - 1,117
-   * - 1 to 7
+     - 1,115
+   * - 1 to 5
      - ``sched_clk``
      - switched
-     - 2,382 or 2,383 each
+     - 2,382 each
+   * - 6 and 7
+     - ``sched_clk``
+     - switched
+     - 2,383 each
 
-To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at up to
-100 MHz. ``test_mode`` opens the clamps, so both supplies must be on, and the
-outputs of chains 1 to 7 pass their clamps. The clamp enable and the
-switched-reset latch are set and cleared asynchronously, and are not on any
-chain. ``gourami_hts_scan_chains.txt`` lists each chain's ports, length and
-flip-flops in shift order.
+Both grades have these lengths, read from the chain reports of their layouts
+of commit ``c2b24e7``. To shift, hold ``scan_en`` and ``test_mode`` at 1 and
+run both clocks at up to 100 MHz. ``test_mode`` opens the clamps, so both
+supplies must be on, and the outputs of chains 1 to 7 pass their clamps.
+Four flip-flops have an asynchronous set or clear and are on no chain: the
+two stages of the always-on reset synchronizer, the clamp enable and the
+switched-reset latch. ``gourami_hts_scan_chains.txt`` lists each chain's
+ports, length and flip-flops in shift order.
 
 ``make sim-scan`` shifts every chain of a netlist in the simulator with the
 kit's cell models (``tools/scan.mk``). Set ``SCAN_NETLIST`` to the netlist and

@@ -313,6 +313,28 @@ damaged one, in both levels:
      - ``FAIL: 1 floorplan rules broken`` (800 MHz), ``FAIL: 2 floorplan
        rules broken`` (937.5 MHz, the pin file too)
 
+Scan chain lengths
+------------------
+
+The chain lengths in the integration notes were read on layouts rebuilt with
+``make gds handoff`` for each level, side by side at four threads a tool, on
+a checkout of ``b19cac8``, whose design, constraint and flow files equal
+those of ``c2b24e7``. Both rebuilds took about four minutes. Their figures
+equal the record: ``signoff run --only size`` gave 91,684 and 93,138 cells
+at synthesis, and ``--only placement,routing`` gave a cell area of
+14,834.6 and 15,102.4 um2 and a wire length of 697,638 and 703,136 um. The
+chain report of each level (``reports/scan_chains.txt``, copied unchanged to
+the hand-off's ``gourami_hts_scan_chains.txt``) gave::
+
+    chain 0 reg_clk   1115
+    chain 1 sched_clk 2382    (chains 2 to 5 the same)
+    chain 6 sched_clk 2383
+    chain 7 sched_clk 2383
+
+The same lengths in both grades, 17,791 scan flip-flops in all, which is the
+count that ``make check-floorplan`` printed for the placement of each. The
+four flip-flops with an asynchronous set or clear are on no chain.
+
 Not run
 -------
 

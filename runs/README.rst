@@ -279,3 +279,15 @@ the last column. ``signoff.csv`` holds the figures of the whole run with
      - 0 violations
      - 15,102
      - ``16_lf10_lf11_layout.rst``
+   * - Rebuild of both grades to read the scan chain lengths
+     - ``b19cac8`` (design files of ``c2b24e7``), ``make gds handoff``
+     - hand-off views; chain 0 1,115 flip-flops, chains 1 to 5 2,382, chains
+       6 and 7 2,383 in both grades; cell area and wire length equal the
+       record
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 14,835 and 15,102
+     - ``16_lf10_lf11_layout.rst``
